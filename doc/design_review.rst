@@ -1,0 +1,214 @@
+=========================
+Kiska-IRC design review
+=========================
+
+The plan was reviewed twice, each time by reading it against the
+requirements and working concrete cases through it. Every finding is listed
+here with its failing case, its severity, the fix (or the reason for none) and
+the test or run that covers it. The status column says whether that test has
+run on the design and what it showed.
+
+First review
+============
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Group states were "valid since reset". After a solved slot, a dropped
+       symbol 0 followed by a good symbol 1 added the new sums to the old
+       merged ones, and the solve inverted three symbols of two slots.
+     - high
+     - Each group is empty, symbol 0 stored or merged. Symbol 1 is accepted
+       only after a stored symbol 0, and the load, a dropped symbol 0 or a
+       reset empties the group.
+     - bench run ``errors`` (dropped symbol 0 after a solved slot, repeated
+       symbol 1)
+   * - L2
+     - A write of s while ``rst_n`` was low read back correctly but never
+       reached the core, which left reset with the reset value.
+     - high
+     - The AHB registers are the one master copy. After either reset the
+       whole configuration is sent again, and ``res_tready`` and new solves
+       wait until it is applied.
+     - bench run ``resets`` (a write during and just after each reset,
+       followed by a group whose weights depend on s)
+   * - L3
+     - With ``hresetn`` through a synchronizer, the first transfer after it
+       was lost while ``hreadyout`` showed OKAY.
+     - high
+     - ``hresetn`` resets the slave directly. Only its copy into the core is
+       synchronized.
+     - bench run ``resets`` (a read and a write in the first cycle after each
+       reset)
+   * - L4
+     - A reset two cycles after a write cleared the held configuration word
+       while the core captured it.
+     - medium
+     - The held word of each handshake has no reset and loads only at a
+       send.
+     - bench run ``resets`` (each reset asserted in every cycle of a
+       configuration transfer)
+   * - L5
+     - Group 45's last merge write was still in the pipeline when solve 0
+       began loading from the same single-port SRAMs.
+     - medium
+     - The store is busy until its merge pipeline is empty, and a group is
+       merged only when its last write has landed.
+     - bench run ``workload`` (group 0 solved right after the last merge,
+       bit-exact) and the store's assertion of one access per SRAM per cycle
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - At 337 x 84 um the covariance SRAMs filled their region exactly, with
+       no halo and pins off the routing tracks.
+     - high
+     - Regions are sized from the measured cell area, every SRAM has a 2 um
+       halo, and each SRAM is placed so that its pins land on the tracks.
+       With the SRAMs upright (S3) their pins are horizontal M4 stubs on the
+       M4 tracks.
+     - floorplan check in CI (halos, orientation, grid offsets), routing of
+       the SRAM pins in the first routed run
+   * - B2
+     - The flat SRAMs' M4 supply bars ran parallel to the M5 straps, so a
+       4 mW macro could stay unconnected.
+     - high
+     - The SRAMs stand upright (S3), so their bars are horizontal and the M5
+       straps cross them. The flow stops on any unconnected supply pin.
+     - supply check of the power-grid stage, sign-off checks ``grid`` and
+       ``macros``
+   * - B3
+     - The lane and register-file region held 28,500 cells at 65% density
+       while the covariance region sat at 9%.
+     - medium
+     - The lanes sit on both sides of the register file, the solver and
+       reciprocal unit move to the covariance channel, and each region is
+       sized at its density target.
+     - floorplan check in CI (region densities), congestion map at global
+       route
+   * - B4
+     - The rule for choosing L was stated at L = 2 only.
+     - medium
+     - Both values are counted at the first synthesis and placement, and L is
+       the one nearest 50,000 placed cells. The floorplan is derived again at
+       that L.
+     - runs table (both counts and the choice)
+   * - B5
+     - 202 residual pins on M5 above a 9.5 um channel needed more tracks than
+       the channel had.
+     - medium
+     - The residual pins spread over about 150 um of the north edge and reach
+       the input registers over the SRAMs on M5 to M7.
+     - floorplan check in CI (pin sides and spans), global route overflow
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - At one vector per 24.5 cycles, solves started in the gaps and held the
+       source off every second group, so symbol 1 overran its 35.7 us.
+     - high
+     - Solves wait for the end of the symbol-1 stream, or for a job that a
+       merged group holds.
+     - bench run ``paced`` (hold-off bound, no solve before the stream ends)
+   * - O2
+     - The choice of L, found independently.
+     - medium
+     - As B4.
+     - As B4.
+   * - O3
+     - The lane and register-file region was too full, found independently.
+     - medium
+     - As B3.
+     - As B3.
+   * - O4
+     - ``group_cycles_max`` never measured group 0.
+     - low
+     - Group 0 is counted from the end of group 45's symbol-1 job.
+     - bench run ``workload`` (see S5 for how the end is found)
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The source stops inside group 45 of symbol 1 without ``res_tlast``.
+       A group stays partly received, so the symbol-1 stream never ends and
+       45 finished groups wait for the next slot.
+     - high
+     - After 2,048 quiet cycles the partly received group is dropped and
+       solves may start, so only group 45 is lost.
+     - bench run ``errors`` (a stream that stops inside group 45)
+   * - S2
+     - The estimator is reset alone between the symbols of a slot and resumes
+       at symbol 1 of the next slot. Every group is still in symbol 0 stored
+       and merges with the old slot's sums.
+     - high
+     - Symbol-0-stored groups return to empty when the symbol-0 lifetime ends
+       (``CONFIG.LIFETIME``, 466 us after the last symbol-0 vector by
+       default).
+     - bench run ``errors`` (a short lifetime that expires before symbol 1)
+   * - S3
+     - The flat covariance SRAMs were turned a quarter, which puts their fins
+       and gates at right angles to the rest of the die. That cannot be made,
+       and the abstract views would not show it.
+     - high
+     - Only R0 and MY are allowed. The covariance SRAMs stand upright, and the
+       strip is about 88 um tall to hold them.
+     - floorplan check in CI (orientation), the placement stage's macro check
+   * - S4
+     - ``hresetn`` alone while solves are queued: the core kept running on the
+       old shift while the registers showed the reset value.
+     - medium
+     - A reset of the AHB side also blocks new solve starts until the reset
+       values have been applied. A running solve finishes with its latched
+       shift.
+     - bench run ``resets`` (``hresetn`` with solves queued, one switch of
+       shift in group order)
+   * - S5
+     - With group 45 of symbol 1 held back until the lanes were idle, group 0
+       was solved before group 45 arrived, so its time came out negative and
+       was never bounded.
+     - low
+     - The bench sends 17 vectors of group 45 and holds only the last one, so
+       the partly received group keeps solves from starting. The job's end
+       follows from the last handshake by a fixed rule (specification, Solve
+       timing).
+     - bench run ``workload``
