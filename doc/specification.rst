@@ -80,10 +80,11 @@ saturated to 16 bits:
    sat16(v)   = min(max(v, -32768), 32767)
    A.I        = sat16(rnd(S.I, x))        and the same for Q
 
-``A`` is read as Q1.15, so its largest diagonal element lies in [0.25, 0.5).
-The diagonal dominates every other component of a positive semidefinite
-matrix, which is why the exponent is taken from the diagonal alone. The
-exponent goes out with the group's weights (``x`` is at most 17).
+``A`` is read as Q1.15, so its largest diagonal element lies in [0.25, 0.5]
+for x above 0 (rounding can reach 0.5 exactly). The diagonal dominates every
+other component of a positive semidefinite matrix, which is why the exponent
+is taken from the diagonal alone. The exponent goes out with the group's
+weights. Sums of 12-bit samples keep it at 16 or less.
 
 LDL^H factorization
 -------------------
@@ -168,7 +169,12 @@ For i = 0 to 7 and a = 0 to i, ``B[a][i]`` replaces ``V[a][i]``, with
 ``V`` here is the value from the end of the previous phase, so the order of
 the 36 outputs is free.
 
-``B`` is the upper triangle of ``A^-1`` in Q8.8. The combiner recovers the
+``B`` is the upper triangle of ``A^-1`` in Q8.8.
+
+Note that a pivot below 1/128 of full scale saturates its reciprocal, and the
+output then saturates too. With an interferer about 20 dB above the noise this
+starts at s = 5, so the reset value of 3 is the one to use unless the
+combiner expects clipped weights. The combiner recovers the
 inverse of the shrunk covariance as ``S^-1 = B * 2^-(x + 23)``.
 
 The reference model (``model/kiska_model.py``) carries out exactly these
