@@ -248,8 +248,8 @@ Each group is empty, symbol 0 stored, or merged.
 ============================ ================================================
 event                        effect
 ============================ ================================================
-symbol-0 job done            symbol 0 stored (a repeated symbol 0 overwrites)
-symbol-1 job done            merged, which is the group's pending solve
+symbol-0 job taken           symbol 0 stored (a repeated symbol 0 overwrites)
+symbol-1 job taken           merged, which is the group's pending solve
 solve loads the group        empty
 malformed symbol 0           empty, if it was symbol 0 stored (a merged group
                              keeps its pending solve)
@@ -258,7 +258,12 @@ core reset                   empty
 ============================ ================================================
 
 A symbol-1 group is accepted only in state symbol 0 stored. In any other
-state it is dropped and counted.
+state it is dropped and counted. The state changes when the scheduler takes a
+job, which is the order in which the groups arrived. Jobs run one at a time
+and no solve starts while one runs, so a solve never sees a group whose merge
+is still under way (rule 2). A malformed symbol 0 that is found while a
+complete group waits to be taken acts after that group has been taken or
+dropped, which keeps the arrival order.
 
 The symbol-0 lifetime is counted from the last accepted symbol-0 vector, in
 units of 4,096 cycles set by ``CONFIG.LIFETIME`` (reset value 128, so

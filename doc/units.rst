@@ -133,7 +133,10 @@ ingress ports       both  ``group_*``, ``partial``, ``quiet_64``, ``symbol0_seen
 ``job_buffer``      out
 ``job_number``      out   6 bits
 ``job_symbol``      out
-``job_done``        in    pulse: the job's last store write has landed
+``job_release``     in    pulse from the outer product: the job has read its last vector,
+                          so the next job may start with no gap
+``job_done``        in    pulse from the store: the job's last write has landed
+``group_sent``      in    pulse: the last beat of a group has moved at the ``inv_`` port
 ``store_busy``      in    the merge pipeline is not empty
 ``solve_start``     out   pulse
 ``solve_number``    out   6 bits
@@ -141,7 +144,7 @@ ingress ports       both  ``group_*``, ``partial``, ``quiet_64``, ``symbol0_seen
 ``solve_loaded``    in    pulse: the group's sums have been read
 ``solve_busy``      in    the solver is working (until its last beat has moved)
 ``dropped_count``   out   16 bits, saturating
-``solved_count``    out   16 bits, groups whose last beat has moved, wraps
+``solved_count``    out   16 bits, counted at ``group_sent``, wraps
 =================== ===== ============================================================
 
 Outer product
@@ -153,7 +156,7 @@ vectors, and hands the sums of each round to the store.
 =================== ===== ============================================================
 port                dir   use
 =================== ===== ============================================================
-``job_*``           both  from the scheduler, ``job_done`` back
+``job_*``           both  from the scheduler (``job_done`` comes from the store)
 ``read_*``          out   to the ingress, ``read_data`` back
 ``job_release``     out   with ``release_buffer``, to the ingress
 ``lane_valid``      out   a vector for the lanes this cycle
