@@ -56,9 +56,22 @@ module kiska_lane (
   typedef logic [ROWS-1:0][WIDTH-1:0] rows_t;
   typedef logic [1:0][WIDTH-1:0] pair_t;
 
+  typedef struct packed {
+    logic [7:0] one;
+    logic [7:0] two;
+    logic [7:0] sign;
+  } digits_t;
+
+  typedef struct packed {
+    logic [7:0][WIDTH-1:0] rows;
+    logic [WIDTH-1:0]      corrections;
+  } booth_t;
+
   // Booth digits of a 16-bit multiplier
-  function automatic void booth_digits(input logic [15:0] multiplier, output logic [7:0] one,
-                                       output logic [7:0] two, output logic [7:0] sign);
+  function automatic digits_t booth_digits(input logic [15:0] multiplier);
+    logic [7:0] one;
+    logic [7:0] two;
+    logic [7:0] sign;
     logic [16:0] padded;
     logic [2:0] bits;
     padded = {multiplier, 1'b0};
@@ -68,13 +81,15 @@ module kiska_lane (
       two[k] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
       sign[k] = bits[2];
     end
+    return {one, two, sign};
   endfunction
 
   // Partial-product rows of +/- x*y. A negative digit is the inverted row plus a correction bit.
-  function automatic void booth_rows(input logic [15:0] multiplicand, input logic [7:0] one,
-                                     input logic [7:0] two, input logic [7:0] sign,
-                                     input logic negative, output logic [7:0][WIDTH-1:0] rows,
-                                     output logic [WIDTH-1:0] corrections);
+  function automatic booth_t booth_rows(input logic [15:0] multiplicand, input logic [7:0] one,
+                                        input logic [7:0] two, input logic [7:0] sign,
+                                        input logic negative);
+    logic [7:0][WIDTH-1:0] rows;
+    logic [WIDTH-1:0] corrections;
     logic [16:0] magnitude;
     logic [16:0] value;
     logic flip;
@@ -94,6 +109,7 @@ module kiska_lane (
       rows[k] = WIDTH'({~value[16], value[15:0]}) << (2 * k);
       corrections[2*k] = flip;
     end
+    return {rows, corrections};
   endfunction
 
   // Carry-save reduction of the rows to two
@@ -230,43 +246,34 @@ module kiska_lane (
 
   // Stage 1: partial products and compression
   // Real part aI*bI -/+ aQ*bQ, imaginary part aQ*bI +/- aI*bQ, the second sign set by conj.
-  logic [7:0]             real_one;
-  logic [7:0]             real_two;
-  logic [7:0]             real_sign;
-  logic [7:0]             imaginary_one;
-  logic [7:0]             imaginary_two;
-  logic [7:0]             imaginary_sign;
-  logic [7:0][WIDTH-1:0]  rows_real_first;
-  logic [7:0][WIDTH-1:0]  rows_real_second;
-  logic [7:0][WIDTH-1:0]  rows_imaginary_first;
-  logic [7:0][WIDTH-1:0]  rows_imaginary_second;
-  logic [WIDTH-1:0]       corrections_real_first;
-  logic [WIDTH-1:0]       corrections_real_second;
-  logic [WIDTH-1:0]       corrections_imaginary_first;
-  logic [WIDTH-1:0]       corrections_imaginary_second;
+  digits_t                real_digits;
+  digits_t                imaginary_digits;
+  booth_t                 real_first;
+  booth_t                 real_second;
+  booth_t                 imaginary_first;
+  booth_t                 imaginary_second;
   rows_t                  rows_real;
   rows_t                  rows_imaginary;
   pair_t                  carry_save_real;
   pair_t                  carry_save_imaginary;
 
   always_comb begin
-    booth_digits(operand_b[15:0], real_one, real_two, real_sign);
-    booth_digits(operand_b[31:16], imaginary_one, imaginary_two, imaginary_sign);
+    real_digits = booth_digits(operand_b[15:0]);
+    imaginary_digits = booth_digits(operand_b[31:16]);
 
-    booth_rows(operand_a[15:0], real_one, real_two, real_sign, operand_negate,
-               rows_real_first, corrections_real_first);
-    booth_rows(operand_a[31:16], imaginary_one, imaginary_two, imaginary_sign,
-               operand_negate ^ !operand_conjugate, rows_real_second, corrections_real_second);
-    booth_rows(operand_a[31:16], real_one, real_two, real_sign, operand_negate,
-               rows_imaginary_first, corrections_imaginary_first);
-    booth_rows(operand_a[15:0], imaginary_one, imaginary_two, imaginary_sign,
-               operand_negate ^ operand_conjugate, rows_imaginary_second,
-               corrections_imaginary_second);
+    real_first = booth_rows(operand_a[15:0], real_digits.one, real_digits.two, real_digits.sign,
+                            operand_negate);
+    real_second = booth_rows(operand_a[31:16], imaginary_digits.one, imaginary_digits.two,
+                             imaginary_digits.sign, operand_negate ^ !operand_conjugate);
+    imaginary_first = booth_rows(operand_a[31:16], real_digits.one, real_digits.two, real_digits.sign,
+                                 operand_negate);
+    imaginary_second = booth_rows(operand_a[15:0], imaginary_digits.one, imaginary_digits.two,
+                                  imaginary_digits.sign, operand_negate ^ operand_conjugate);
 
-    rows_real = {rows_real_second, rows_real_first, corrections_real_second,
-                 BOOTH_BIAS | corrections_real_first};
-    rows_imaginary = {rows_imaginary_second, rows_imaginary_first, corrections_imaginary_second,
-                      BOOTH_BIAS | corrections_imaginary_first};
+    rows_real = {real_second.rows, real_first.rows, real_second.corrections,
+                 BOOTH_BIAS | real_first.corrections};
+    rows_imaginary = {imaginary_second.rows, imaginary_first.rows, imaginary_second.corrections,
+                      BOOTH_BIAS | imaginary_first.corrections};
 
     carry_save_real = compress(rows_real);
     carry_save_imaginary = compress(rows_imaginary);
