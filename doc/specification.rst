@@ -233,12 +233,18 @@ Hold-off bound
 --------------
 
 The ingress has two group buffers. A group can be received while the other is
-in its job, so at a steady rate below 36/L cycles per vector the source is
-held off only at a group change, for at most the time that the running job
-still needs after the new group's last vector. For a source pacing one vector
-every 24 cycles or more at L = 2, ``res_tready`` is low for at most 36 cycles
-in a row after the configuration has been applied. The paced testbench run
-measures it.
+in its job, so at a steady rate slower than 36/L cycles per vector the source
+is held off only at a group change, for at most the time that the running job
+still needs after the new group's last vector. Group 45 is the exception,
+because its 18 vectors arrive in half the time of a full group's job.
+
+For a source pacing one vector every 24 cycles or more at L = 2, and after
+the configuration has been applied, ``res_tready`` is low for at most 36
+cycles in a row, except before the first vector that follows group 45. That
+vector waits until group 44's job has released its buffer, which is at most
+648 + 16 - 18 x 24 = 232 cycles, and the bound there is 240 cycles. The
+estimator sends the next symbol's group 0 much later than that, so the
+exception costs nothing in a real slot. The paced testbench run measures both.
 
 Group states
 ------------

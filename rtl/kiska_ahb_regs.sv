@@ -59,6 +59,8 @@ module kiska_ahb_regs #(
 
   logic        ahb_reset;
   logic        core_reset_hclk;
+  logic        core_reset_before;
+  logic        core_reset_end;
   logic        ahb_side_reset;
   logic        core_side_reset;
 
@@ -188,12 +190,20 @@ module kiska_ahb_regs #(
   assign ahb_side_reset = !hresetn || core_reset_hclk;
   assign core_side_reset = rst || ahb_reset_core;
 
-  // Configuration send, held back while the handshake is busy or the core is in reset
+  // Configuration send, held back while the handshake is busy or the core is
+  // in reset. The end of a core reset requests a new send, so CONFIG_PENDING
+  // stays low during the reset unless a write is still waiting.
+  always_ff @(posedge hclk) begin
+    core_reset_before <= core_reset_hclk;
+  end
+
+  assign core_reset_end = core_reset_before && !core_reset_hclk;
+
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       send_request <= 1'b1;
     end
-    else if (config_write || core_reset_hclk) begin
+    else if (config_write || core_reset_end) begin
       send_request <= 1'b1;
     end
     else if (config_launch) begin

@@ -334,7 +334,7 @@ module kiska_ingress (
   end
 
   // Checks
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst) begin
       assert (!(vector_valid && !partial && buffer_full == 2'b11));
       assert (!(write_hit[0] && read_hit[0]) && !(write_hit[1] && read_hit[1]));

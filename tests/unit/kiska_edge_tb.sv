@@ -537,10 +537,10 @@ module kiska_edge_tb;
       queue_group(30 + i, 0, 36, 1'b1);
       queue_group(33 + i, 1, 36, 1'b1);
       queue_group(36 + i, 0, 36, 1'b1);
-      while (!(group_ready && !res_tready && send_queue.size() == 0 && res_tvalid)) begin
-        @(negedge clk);
+      repeat (200) @(negedge clk);
+      if (!group_ready || res_tready) begin
+        fail("two groups did not fill both buffers");
       end
-      repeat (20) @(negedge clk);
       take_percent = 100;
       wait_ingress_idle(2000);
       queue_group(39, 0, 36, 1'b1);
@@ -1252,13 +1252,14 @@ module kiska_edge_tb;
       start = clk_index();
       length = 36 + $urandom_range(3);
       repeat (5) @(posedge hclk);
-      ahb_steps.push_back(make_step(TRANS_NONSEQ, ADDRESS_STATUS, 1'b0, 3'b010, 32'h0000_0003, 1'b0, 1'b1));
+      ahb_steps.push_back(make_step(TRANS_NONSEQ, ADDRESS_STATUS, 1'b0, 3'b010, 32'h0000_0001, 1'b0, 1'b1));
       ahb_steps.push_back(make_step(TRANS_NONSEQ, ADDRESS_DROPPED, 1'b0, 3'b010, 32'h0000_0000, 1'b0, 1'b1));
       ahb_steps.push_back(make_step(TRANS_SEQ, ADDRESS_SOLVED, 1'b0, 3'b010, 32'h0000_0000, 1'b0, 1'b1));
       ahb_run(1'b0);
       if (offset % 2 == 1) begin
         expected = new_word();
         ahb_write(ADDRESS_CONFIG, config_read_value(expected), 1'b0);
+        ahb_read(ADDRESS_STATUS, 32'h0000_0003, 1'b0);
       end
       while (clk_index() < start + length) begin
         @(posedge clk);
@@ -1390,6 +1391,13 @@ module kiska_edge_tb;
   // Sequence
   // ===========================================================================
 
+  // Time limit
+  initial begin
+    #600us;
+    fail("time limit reached");
+    $fatal(1, "FAIL: %0d errors", errors);
+  end
+
   initial begin
     $display("kiska_edge_tb");
     repeat (4) @(posedge clk);
@@ -1403,7 +1411,7 @@ module kiska_edge_tb;
       $display("PASS");
     end
     else begin
-      $display("FAIL: %0d errors", errors);
+      $fatal(1, "FAIL: %0d errors", errors);
     end
     $finish;
   end
