@@ -22,24 +22,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "kiska_irc_tb",
-    "files": ["tb/kiska_irc_tb.sv"],
+    "files": [
+      "tb/kiska_irc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=paced",
+      "+test=edges",
+      "+test=errors",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=ahb",
+      "+test=resets_traffic",
+      "+test=resets_alone +seed=3",
+      "+test=resets_both +seed=4"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/kiska_model.py",
-  "macros": ["fakeram7_64x256", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/kiska_irc_func.sdc"]},
-  "goal": {"figure": "lane_cycles_per_vector", "claimed": 36},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/kiska_irc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "lane_cycles_per_vector",
+    "claimed": 36
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -108,7 +108,10 @@ Bits not listed read as zero and ignore writes.
 * ``CORE_RESET`` is high while the core is in reset, as seen through the
   reset synchronizer (about three ``hclk`` cycles late).
 * ``CONFIG_PENDING`` is high from a write to ``CONFIG`` or the end of either
-  reset until the core has acknowledged the configuration.
+  reset until the core has acknowledged the configuration, and while
+  ``CORE_RESET`` is high, since the core then holds no configuration. In the
+  first reads after ``rst_n`` falls, before ``CORE_RESET`` shows the reset,
+  it may read either value.
 * ``DROPPED`` and ``SOLVED`` are counted in the core and copied to the
   ``hclk`` side by the status handshake, so a read shows a value at most about
   ten ``hclk`` cycles old. Both read 0 while the core is in reset.

@@ -191,8 +191,8 @@ module kiska_ahb_regs #(
   assign core_side_reset = rst || ahb_reset_core;
 
   // Configuration send, held back while the handshake is busy or the core is
-  // in reset. The end of a core reset requests a new send, so CONFIG_PENDING
-  // stays low during the reset unless a write is still waiting.
+  // in reset. A core reset clears the configuration in the core, so CONFIG_PENDING
+  // is high through it, and its end requests a new send.
   always_ff @(posedge hclk) begin
     core_reset_before <= core_reset_hclk;
   end
@@ -212,7 +212,7 @@ module kiska_ahb_regs #(
   end
 
   assign config_launch = send_request && !config_busy && !core_reset_hclk;
-  assign config_pending = send_request || config_busy || config_write;
+  assign config_pending = send_request || config_busy || config_write || core_reset_hclk;
 
   kiska_handshake #(.WIDTH(11)) u_config_handshake (
     .src_clk   (hclk),
