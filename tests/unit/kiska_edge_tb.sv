@@ -1252,7 +1252,7 @@ module kiska_edge_tb;
       start = clk_index();
       length = 36 + $urandom_range(3);
       repeat (5) @(posedge hclk);
-      ahb_steps.push_back(make_step(TRANS_NONSEQ, ADDRESS_STATUS, 1'b0, 3'b010, 32'h0000_0001, 1'b0, 1'b1));
+      ahb_steps.push_back(make_step(TRANS_NONSEQ, ADDRESS_STATUS, 1'b0, 3'b010, 32'h0000_0003, 1'b0, 1'b1));
       ahb_steps.push_back(make_step(TRANS_NONSEQ, ADDRESS_DROPPED, 1'b0, 3'b010, 32'h0000_0000, 1'b0, 1'b1));
       ahb_steps.push_back(make_step(TRANS_SEQ, ADDRESS_SOLVED, 1'b0, 3'b010, 32'h0000_0000, 1'b0, 1'b1));
       ahb_run(1'b0);
