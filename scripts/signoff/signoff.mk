@@ -1,0 +1,39 @@
+# Project sign-off scripts of kiska_irc, to be included by the flow's Makefile
+# or run on their own with make -f scripts/signoff/signoff.mk TARGET
+
+SIGNOFF_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT ?= $(abspath $(SIGNOFF_DIR)/../..)
+BUILD ?= $(ROOT)/build/flow
+PYTHON ?= python3
+SIGNOFF_THREADS ?= 4
+
+# Reset check: the RTL always, a gate netlist when one is named
+XCHECK_VIEW ?= rtl
+XCHECK_NETLIST ?=
+XCHECK_NETLIST_FLAGS ?= --controls-only
+
+# Threshold-voltage shares, one column a stage
+SLVT_DATABASES ?= $(BUILD)/synth.v $(BUILD)/place.odb $(BUILD)/final.odb
+
+# Register file and clocks, from the routed database
+REGFILE_DATABASE ?= $(BUILD)/final.odb
+CLOCK_DATABASE ?= $(BUILD)/final.odb
+
+.PHONY: all xcheck slvt regfile-report clock-report
+
+all: xcheck slvt regfile-report clock-report
+
+xcheck:
+	$(PYTHON) $(SIGNOFF_DIR)/xcheck.py --view $(XCHECK_VIEW)
+ifneq ($(XCHECK_NETLIST),)
+	$(PYTHON) $(SIGNOFF_DIR)/xcheck.py --view netlist --netlist $(XCHECK_NETLIST) $(XCHECK_NETLIST_FLAGS)
+endif
+
+slvt:
+	$(PYTHON) $(SIGNOFF_DIR)/slvt_share.py $(SLVT_DATABASES)
+
+regfile-report:
+	$(PYTHON) $(SIGNOFF_DIR)/register_file_report.py $(REGFILE_DATABASE) --threads $(SIGNOFF_THREADS)
+
+clock-report:
+	$(PYTHON) $(SIGNOFF_DIR)/clock_report.py $(CLOCK_DATABASE) --threads $(SIGNOFF_THREADS)
