@@ -1,0 +1,61 @@
+# kiska_irc, scan shift mode (times in ps, capacitances in fF)
+
+# Tester clocks
+# The tester drives clk and hclk at 200 MHz on one edge, so the two domains
+# are synchronous here and the chains pass between them through lockup latches.
+create_clock -name clk -period 5000 -waveform {0 2500} [get_ports clk]
+create_clock -name hclk -period 5000 -waveform {0 2500} [get_ports hclk]
+set_clock_uncertainty -setup 60 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAMs have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+set_load 4 [get_ports {res_* inv_*} -filter "direction == output"]
+
+# Shift mode: scan enable on
+set_case_analysis 1 [get_ports scan_en]
+
+# Shift mode: the tester holds both resets released
+set_case_analysis 1 [get_ports {rst_n hresetn}]
+
+# Tester budgets, against the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ahb [at_mean_arrival hclk]
+
+# Scan chains
+set_input_delay {*}$core -max 2000 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 2000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# Core ports, driven and strobed by the tester
+set core_inputs [get_ports {res_tvalid res_tdata[*] res_tuser[*] res_tlast inv_tready}]
+set core_outputs [get_ports {res_tready inv_tvalid inv_tdata[*] inv_tuser[*] inv_tlast}]
+set_input_delay {*}$core -max 2000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 2000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# AHB ports, driven and strobed by the tester
+set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set ahb_outputs [get_ports {hreadyout hrdata[*] hresp}]
+set_input_delay {*}$ahb -max 2000 $ahb_inputs
+set_input_delay {*}$ahb -min 0 $ahb_inputs
+set_output_delay {*}$ahb -max 2000 $ahb_outputs
+set_output_delay {*}$ahb -min 0 $ahb_outputs

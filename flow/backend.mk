@@ -1,0 +1,104 @@
+# kiska_irc back end: clock tree, routing, fill, GDS, timing and hand-off views
+include $(FLOW)/settings_backend.mk
+
+HANDOFF ?= $(ROOT)/build/handoff
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+export HANDOFF
+export $(filter CTS_% GRT_% DRT_% FINAL_%,$(.VARIABLES))
+
+TIMING_VIEWS := $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(mode)_$(corner)))
+HANDOFF_FILES := $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(FINAL_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) \
+  $(HANDOFF)/$(DESIGN).v $(foreach corner,$(FINAL_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef) \
+  $(HANDOFF)/$(DESIGN).sdc $(HANDOFF)/$(DESIGN).gds
+
+.PHONY: cts grt route final gds timing handoff images
+cts: $(BUILD)/cts.odb
+grt: $(BUILD)/grt.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+timing: $(foreach view,$(TIMING_VIEWS),$(BUILD)/reports/timing_$(view).txt)
+handoff: $(HANDOFF_FILES) timing
+images: $(BUILD)/images/final.png $(BUILD)/images/congestion.png
+
+# Clock tree
+$(BUILD)/cts.hash: $(BUILD)/place.odb FORCE
+	$(call stamp,$< $(FLOW)/common.tcl $(FLOW)/report.tcl $(FLOW)/cts.tcl $(FUNC_SDC),$(COMMON) PLACE_SLVT PLACE_CLOCK_WIRE_LAYER $(filter CTS_%,$(.VARIABLES)))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.hash
+	$(call run,cts,$(OPENROAD) $(FLOW)/cts.tcl)
+
+# Global routing
+$(BUILD)/grt.hash: $(BUILD)/cts.odb FORCE
+	$(call stamp,$< $(FLOW)/common.tcl $(FLOW)/report.tcl $(FLOW)/grt.tcl $(FUNC_SDC),$(COMMON) PLACE_SLVT PLACE_CLOCK_WIRE_LAYER $(filter GRT_%,$(.VARIABLES)))
+
+$(BUILD)/grt.odb: $(BUILD)/grt.hash
+	$(call run,grt,$(OPENROAD) $(FLOW)/grt.tcl)
+
+# Detailed routing
+$(BUILD)/route.hash: $(BUILD)/grt.odb FORCE
+	$(call stamp,$< $(FLOW)/common.tcl $(FLOW)/drt.tcl,$(COMMON) $(filter DRT_%,$(.VARIABLES)))
+
+$(BUILD)/route.odb: $(BUILD)/route.hash
+	$(call run,route,$(OPENROAD) $(FLOW)/drt.tcl)
+
+# Fill, netlist, DEF and parasitics
+$(BUILD)/final.hash: $(BUILD)/route.odb FORCE
+	$(call stamp,$< $(FLOW)/common.tcl $(FLOW)/final.tcl $(FUNC_SDC),$(COMMON) FINAL_FILL_CELLS FINAL_RCX_RULES FINAL_CORNERS)
+
+$(BUILD)/final.odb: $(BUILD)/final.hash
+	$(call run,final,$(OPENROAD) $(FLOW)/final.tcl)
+
+$(BUILD)/final.def $(BUILD)/final.v $(foreach corner,$(FINAL_CORNERS),$(BUILD)/final_$(corner).spef): $(BUILD)/final.odb
+
+# GDS, streamed from the DEF with the cells' own layouts
+$(BUILD)/gds.hash: $(BUILD)/final.def FORCE
+	$(call stamp,$< $(FLOW)/stream_gds.py $(FINAL_LAYER_TECH) $(FINAL_CELL_GDS),FINAL_GDS_EMPTY)
+
+$(BUILD)/final.gds: $(BUILD)/gds.hash
+	$(call run,gds,$(KLAYOUT_PYTHON) $(FLOW)/stream_gds.py --def $(BUILD)/final.def --top $(DESIGN) \
+	  --tech $(FINAL_LAYER_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --gds $(FINAL_CELL_GDS) --allow-empty '$(FINAL_GDS_EMPTY)' --output $@)
+
+# Timing, one session for each mode and corner
+$(BUILD)/timing.hash: $(BUILD)/final.odb FORCE
+	$(call stamp,$< $(FLOW)/common.tcl $(FLOW)/report.tcl $(FLOW)/final_timing.tcl $(FUNC_SDC) $(SHIFT_SDC),$(COMMON) FINAL_CORNERS FINAL_MODES)
+
+$(BUILD)/reports/timing_%.txt: $(BUILD)/timing.hash
+	$(call run,timing_$*,env VIEW=$* $(OPENROAD) $(FLOW)/final_timing.tcl)
+
+# Hand-off views, one session for each corner
+$(BUILD)/handoff.hash: $(BUILD)/final.odb FORCE
+	$(call stamp,$< $(FLOW)/common.tcl $(FLOW)/handoff.tcl $(FUNC_SDC),$(COMMON) FINAL_CORNERS)
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/handoff.hash
+	@mkdir -p $(HANDOFF)
+	$(call run,handoff_$*,env CORNER=$* $(OPENROAD) $(FLOW)/handoff.tcl)
+
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF)/$(DESIGN)_$(firstword $(FINAL_CORNERS)).lib
+
+$(HANDOFF)/$(DESIGN).sdc: $(BUILD)/reports/timing_func_$(firstword $(FINAL_CORNERS)).txt
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/final.sdc $@
+
+$(HANDOFF)/$(DESIGN).v: $(BUILD)/final.v
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/final_%.spef
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# Pictures
+$(BUILD)/images/final.png: $(BUILD)/final.gds $(FLOW)/layout_image.py
+	@mkdir -p $(dir $@)
+	$(KLAYOUT_PYTHON) $(FLOW)/layout_image.py layout --input $< --top $(DESIGN) --width $(FINAL_IMAGE_WIDTH) --output $@
+
+$(BUILD)/images/congestion.png: $(BUILD)/grt.odb $(FLOW)/layout_image.py
+	@mkdir -p $(dir $@)
+	$(KLAYOUT_PYTHON) $(FLOW)/layout_image.py congestion --input $(BUILD)/reports/grt_congestion_first.csv \
+	  --width $(FINAL_IMAGE_WIDTH) --output $@

@@ -1,0 +1,170 @@
+# Clock tree of kiska_irc and timing repair against the built tree
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/report.tcl
+
+read_db $build/place.odb
+set block [ord::get_db_block]
+set reports $build/reports
+
+proc setting {name} {
+  return $::env(CTS_$name)
+}
+
+set ::scan_enable_free 1
+read_constraints $::env(FUNC_SDC)
+set_parasitics_estimate
+set_dont_use $::env(DONT_USE)
+if {!$::env(PLACE_SLVT)} {
+  set_dont_use *_ASAP7_75t_SL
+}
+
+# SRAM clock pins off the tree
+# The tree builder would give the SRAMs a macro tree of their own, which
+# clocks them well ahead of the flops that capture their read data. They are
+# hung on the register tree once it is built.
+set sram_clocks {}
+foreach inst [macro_insts] {
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    stage_fail "[$inst getName]/clk is not connected"
+  }
+  dict set sram_clocks [$inst getName] [$net getName]
+  $iterm disconnect
+}
+
+# Tree, rooted at the clock ports on the west edge
+estimate_parasitics -placement
+set options [list -buf_list [setting BUFFERS] -root_buf [setting ROOT_BUFFER] -apply_ndr [setting NDR]]
+if {[setting CLUSTER_SIZE] ne ""} {
+  lappend options -sink_clustering_size [setting CLUSTER_SIZE] -sink_clustering_max_diameter [setting CLUSTER_DIAMETER]
+}
+if {[setting BALANCE_LEVELS]} {
+  lappend options -balance_levels
+}
+clock_tree_synthesis {*}$options -sink_clustering_enable -repair_clock_nets
+
+# Leaf nets of the tree below a net: nets driven by the tree's buffers that
+# reach register clock pins, without passing a clock gate
+proc leaf_nets {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} continue
+      if {[string match BUF* [$master getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        incr registers
+      }
+    }
+    if {$registers > 0 && $net ne $root} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getAvgXY]
+    }
+  }
+  return {0 0 0}
+}
+
+# Each SRAM gets a buffer of its own beside the leaf buffer nearest its clock
+# pin, on that buffer's input net. The SRAM is then clocked like the
+# registers of that leaf, and its 25 fF pin does not slow them.
+set count 0
+dict for {name root_name} $sram_clocks {
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm clk]
+  set root [$block findNet $root_name]
+  set pin [$iterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set best {}
+  set best_distance {}
+  foreach net [leaf_nets $root] {
+    lassign [driver_location $net] found x y
+    if {!$found} continue
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+      set best_location [list [um $x] [um $y]]
+    }
+  }
+  if {$best eq {}} {
+    stage_fail "$name: no leaf of the tree below $root_name reaches a register"
+  }
+  set leaf_buffer {}
+  foreach leaf_iterm [$best getITerms] {
+    if {[$leaf_iterm isOutputSignal]} {
+      set leaf_buffer [$leaf_iterm getInst]
+    }
+  }
+  set parent [[$leaf_buffer findITerm A] getNet]
+  $iterm connect $parent
+  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -net [$parent getName] \
+    -load_pins [get_pins $name/clk] -location $best_location \
+    -buffer_name sram_clkbuf_$count -net_name sram_clknet_$count
+  puts [format "sram clock: %s beside %s, %.1f um from the pin" $name [$leaf_buffer getName] [um $best_distance]]
+  incr count
+}
+
+# Clock entry: the buffers from each west-edge port to the first branch
+foreach clock {clk hclk} {
+  set net [[$block findBTerm $clock] getNet]
+  set steps {}
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    lassign [$inst getLocation] x y
+    lappend steps [format "%s (%s) at %.1f, %.1f um" [$inst getName] [[$inst getMaster] getName] [um $x] [um $y]]
+    set net [[$inst findITerm Y] getNet]
+  }
+  lappend steps [format "%s with %d loads" [$net getName] [llength [$net getITerms]]]
+  puts "clock entry: $clock -> [join $steps { -> }]"
+}
+
+# Port budgets against the built tree
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set before [slack_lines]
+
+# Setup at SS, then hold at FF with a margin
+if {[setting REPAIR_SETUP]} {
+  repair_timing -setup -setup_margin [setting SETUP_MARGIN_PS] -repair_tns 100 -verbose
+}
+repair_timing -hold -hold_margin [setting HOLD_MARGIN_PS] \
+  -max_buffer_percent [setting MAX_BUFFER_PERCENT] -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} > $reports/cts_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded > $reports/cts_hold.rpt
+set lines [concat \
+  [lmap line $before {string cat "before repair, " $line}] \
+  [slack_lines] \
+  [clock_lines $reports/cts_clock.rpt] \
+  [cell_lines] \
+  [list [format "hold buffers: %d" [rsz::hold_buffer_count]]]]
+write_summary $reports/cts.txt $lines
+
+write_db $build/cts.odb

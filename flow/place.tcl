@@ -1,0 +1,133 @@
+# Electrical repair and legalization of kiska_irc, after scan stitching
+source $::env(FLOW_DIR)/common.tcl
+
+read_db $build/stitch.odb
+set block [ord::get_db_block]
+
+proc setting {name} {
+  return $::env(PLACE_$name)
+}
+
+# Constraints, with scan_en left switching so that repair sees the shift paths
+set ::scan_enable_free 1
+read_constraints $::env(FUNC_SDC)
+set_parasitics_estimate
+
+# Every register clocked, every endpoint constrained, no loop
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
+  stage_fail "check_setup found unclocked registers, unconstrained endpoints or loops"
+}
+
+# Cells: RVT and LVT, SLVT only for timing repair
+set_dont_use $::env(DONT_USE)
+if {![setting SLVT]} {
+  set_dont_use *_ASAP7_75t_SL
+}
+
+# Macros stay legal: inside the core, on the track grid, upright, apart
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [dbu $::env(FLOORPLAN_MACRO_GRID)]
+  set problems {}
+  set macros [macro_insts]
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getOrient] ni {R0 MY}} {
+      lappend problems "$name is turned to [$inst getOrient]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend problems "$name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      lappend problems "$name is off the track grid at ([um [$box xMin]], [um [$box yMin]])"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend problems "$name is not fixed ([$inst getPlacementStatus])"
+    }
+    foreach other $macros {
+      if {$other eq $inst} break
+      set them [$other getBBox]
+      if {[$box xMin] < [$them xMax] && [$them xMin] < [$box xMax] &&
+          [$box yMin] < [$them yMax] && [$them yMin] < [$box yMax]} {
+        lappend problems "$name overlaps [$other getName]"
+      }
+    }
+  }
+  return $problems
+}
+
+set problems [check_macros]
+if {[llength $problems]} {
+  stage_fail "illegal macros: [join $problems {; }]"
+}
+
+# Electrical repair and legalization
+estimate_parasitics -placement
+set started [clock seconds]
+repair_design
+puts "repair_design: [expr {[clock seconds] - $started}] s"
+set started [clock seconds]
+detailed_placement
+puts "detailed placement: [expr {[clock seconds] - $started}] s"
+check_placement -verbose
+estimate_parasitics -placement
+
+set problems [check_macros]
+if {[llength $problems]} {
+  stage_fail "illegal macros after placement: [join $problems {; }]"
+}
+
+# Results at SS, with derates and uncertainty in
+set reports $build/reports
+report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} > $reports/place_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 > $reports/place_hold.rpt
+set wns [sta::worst_slack -max -corner slow]
+set tns [sta::total_negative_slack -max -corner slow]
+
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set used 0.0
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+
+set summary [open $reports/place.txt w]
+foreach line [list \
+  [format "placed: %d cells (taps and macros aside)" $cells] \
+  [format "utilization: %.1f%% of the core (cells, taps and macros)" [expr {100.0 * $used / $core_area}]] \
+  [format "slvt: %d cells, %.1f%%" $slvt [expr {100.0 * $slvt / $cells}]] \
+  [format "setup at SS: WNS %.1f ps, TNS %.1f ps" $wns $tns]] {
+  puts $line
+  puts $summary $line
+}
+close $summary
+
+# Cell list for the placement picture
+set listing [open $reports/place_cells.csv w]
+puts $listing "kind,name,x0,y0,x1,y1"
+proc list_box {listing kind name box} {
+  puts $listing [join [list $kind $name [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] ,]
+}
+list_box $listing die {} [$block getDieArea]
+foreach region {control ingress register_file covariance} {
+  set property [odb::dbStringProperty_find $block floorplan_region_$region]
+  puts $listing "region,$region,[join [$property getValue] ,]"
+}
+foreach inst [$block getInsts] {
+  list_box $listing [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}] [$inst getName] [$inst getBBox]
+}
+close $listing
+
+write_db $build/place.odb
