@@ -25,7 +25,6 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
-set_load 4 [get_ports {res_* inv_*} -filter "direction == output"]
 
 # Shift mode: scan enable on
 set_case_analysis 1 [get_ports scan_en]

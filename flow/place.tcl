@@ -85,6 +85,12 @@ set reports $build/reports
 report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} > $reports/place_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 > $reports/place_hold.rpt
+set shift_wns [sta::worst_slack -max -corner slow]
+
+# The functional view as sign-off takes it, with scan_en held low
+set_case_analysis 0 [get_ports scan_en]
+report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} > $reports/place_setup_func.rpt
 set wns [sta::worst_slack -max -corner slow]
 set tns [sta::total_negative_slack -max -corner slow]
 
@@ -108,7 +114,8 @@ foreach line [list \
   [format "placed: %d cells (taps and macros aside)" $cells] \
   [format "utilization: %.1f%% of the core (cells, taps and macros)" [expr {100.0 * $used / $core_area}]] \
   [format "slvt: %d cells, %.1f%%" $slvt [expr {100.0 * $slvt / $cells}]] \
-  [format "setup at SS: WNS %.1f ps, TNS %.1f ps" $wns $tns]] {
+  [format "setup at SS, func with scan_en low: WNS %.1f ps, TNS %.1f ps" $wns $tns] \
+  [format "setup at SS, scan_en switching: WNS %.1f ps" $shift_wns]] {
   puts $line
   puts $summary $line
 }
