@@ -66,7 +66,7 @@ view.clear_layers()
 for layer, colour in [(layer, colour) for layer, (_, colour) in zip(range(1, len(UNITS) + 1), UNITS)] + \
         [(100, MACRO_COLOUR), (101, REGION_COLOUR)]:
     properties = lay.LayerPropertiesNode()
-    properties.source = f"{layer}/0@1"
+    properties.source = f"{layer}/0"
     properties.fill_color = colour
     properties.frame_color = colour
     properties.dither_pattern = 0
@@ -74,6 +74,7 @@ for layer, colour in [(layer, colour) for layer, (_, colour) in zip(range(1, len
     view.insert_layer(view.end_layers(), properties)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.max_hier()
 view.zoom_box(die.enlarged(2, 2))
 
 # Narrower each time until the file is small enough

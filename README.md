@@ -1,0 +1,67 @@
+# Kiska-IRC
+
+Kiska-IRC (`kiska_irc`) is the uplink interference-covariance and IRC weight
+engine of a 5G base-station baseband SoC. For each 6-RB group of a 273-RB,
+30 kHz carrier it sums the spatial covariance of the DMRS residuals over eight
+antenna ports and the slot's two DMRS symbols, shrinks it toward its scaled
+trace, normalizes it with one block exponent and inverts it by LDL^H for the
+rejection combiner. It is one flat ASAP7 block with six SRAM macros, clocked
+at 1.125 GHz at SS, with an AHB-Lite control port.
+
+![placed kiska_irc](doc/images/placement.png)
+
+The design is at its first full-size placement. It is not signed off: the
+clock tree, routing, GDS and the whole sign-off run are still to come, and
+the table below says which targets have a measured figure so far. Every
+figure names the run and commit that made it; runs are recorded in `runs/`.
+
+## Targets and measured results
+
+| target | specification | measured | run (commit) |
+|---|---|---|---|
+| throughput | 36/L cycles per vector, 18 at L = 2 | 18 (lane cycles per vector 36) | `signoff run --only lock,design,bench`, bench `test=workload` (cd4e98b) |
+| solve, shrink to last beat | at most 1,000 cycles per group | 388 (`group_cycles_max`, group 0 included) | same |
+| bit-exact against the model | every beat | 46 of 46 groups, all ten bench runs pass | same |
+| lanes L | 2 or 3, nearest 50,000 placed cells | L = 2: 78,821 cells synthesized, 76,461 placed; L = 3: 97,725 synthesized | `trial_l2`, `trial_l3`, `lead_l2` (68be7fb, fce1936) |
+| setup at SS with 5% OCV and uncertainty | slack >= 0 after routing (placed: within about 45 ps) | placed, ideal clocks, func with `scan_en` low: WNS -65.2 ps | `lead_l2` placement (fce1936) |
+| SLVT share | at most 25% of cells | 0% placed (RVT 71%, LVT 29%) | `lead_l2` placement |
+| utilization | 50% at the start | 51.8% placed, core 378.4 x 94.8 um, die 382.8 x 99.1 um | `lead_l2` floorplan and placement |
+| scan | 16 chains within one flop | 16 chains of 470 to 471 flops, one lockup latch | `lead_l2` scan stitching |
+| hold at FF, routed timing, IR drop, DRC, LVS | met | not measured yet | |
+
+`signoff run --early` on the placed database passes its checks (lock,
+placement taps, constrained, exceptions, sdc; run `lead_l2`, SIGNOFF PARTIAL).
+`signoff` figures that need routing are open.
+
+## Documents
+
+- `doc/specification.rst`: function, numbers, schedule, clocks, resets, floorplan.
+- `doc/interface.rst`: ports, registers and the outcome wherever requests meet.
+- `doc/units.rst`: ports between the units.
+- `doc/design_review.rst`: review findings, their fixes and the tests that cover them.
+- `runs/`: the table of runs and a record of each run that decided something.
+
+## Tools
+
+The project needs the machine's EDA image: Yosys 0.69 with read_slang,
+OpenROAD, OpenSTA, KLayout, Verilator 5 and Icarus Verilog 13, the ASAP7
+platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, and the
+`signoff` command, which is the project's sign-off. Python 3 with numpy and
+pytest runs the reference model.
+
+## Commands
+
+The test command, which `.ci/run` calls:
+
+    make ci
+
+It runs the model's tests, `signoff run signoff/kiska_irc.toml --only
+lock,design,bench,mutants`, the flow through placement (`make place`),
+`signoff run --early` on the placed database, and the floorplan and scan
+checks (`flow/check_floorplan.py`, `flow/check_scan.py`).
+
+Other targets: `make place` (or any stage: synth, floorplan, pdn, scan, gpl,
+stitch, place, cts, grt, route, final, gds, handoff), `make cases` to rebuild
+the model's data sets, and `make signoff` for the whole run with the project's
+own scripts in `scripts/signoff/`. `build/` may be a link to a cache folder;
+every result is rebuilt from the committed files.
