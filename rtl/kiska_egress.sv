@@ -49,11 +49,22 @@ module kiska_egress (
     if (output_free && spare_valid) begin
       inv_tdata <= spare_data;
       inv_tuser <= spare_user;
-      inv_tlast <= spare_last;
     end
     else if (output_free && beat_moves) begin
       inv_tdata <= beat_data;
       inv_tuser <= beat_user;
+    end
+  end
+
+  // Last flag, with a reset so that the port is never unknown
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inv_tlast <= 1'b0;
+    end
+    else if (output_free && spare_valid) begin
+      inv_tlast <= spare_last;
+    end
+    else if (output_free && beat_moves) begin
       inv_tlast <= beat_last;
     end
   end

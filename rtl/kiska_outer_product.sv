@@ -44,7 +44,7 @@ module kiska_outer_product #(
   localparam logic [5:0] LANE_STEP = 6'(LANES);
   localparam logic [5:0] LAST_ENTRY_BASE = 6'(36 - LANES);
 
-  typedef logic [35:0][5:0] pair_table_t;
+  typedef logic [36*6-1:0] pair_table_t;
 
   // Row and column of every upper-triangle entry, row by row
   function automatic pair_table_t make_pair_table();
@@ -53,7 +53,7 @@ module kiska_outer_product #(
     entry = 0;
     for (int row = 0; row < 8; row++) begin
       for (int column = row; column < 8; column++) begin
-        pairs[entry] = {row[2:0], column[2:0]};
+        pairs[6*entry +: 6] = {row[2:0], column[2:0]};
         entry++;
       end
     end
@@ -190,7 +190,7 @@ module kiska_outer_product #(
     logic [5:0] pair;
 
     assign entry = tag_entry[1] + 6'(lane);
-    assign pair = PAIRS[entry];
+    assign pair = PAIRS[6*entry +: 6];
 
     always_ff @(posedge clk) begin
       if (tag_valid[1]) begin

@@ -449,18 +449,27 @@ module kiska_solver #(
   logic                   row_end;
   logic [2:0]             row_ended;
 
+  // One process per lane, so that operation is only ever indexed by a genvar. Icarus cannot
+  // select a field of a variable element of a packed struct array.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_issue
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        operation[lane] <= next_operation[lane];
+      end
+      if (rst) begin
+        operation[lane].valid <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (advance) begin
-      operation <= next_operation;
       pivot_write <= next_pivot_write;
       pivot_written <= step + 3'd1;
       row_end <= next_row_end;
       row_ended <= step;
     end
     if (rst) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        operation[lane].valid <= 1'b0;
-      end
       pivot_write <= 1'b0;
       row_end <= 1'b0;
     end
@@ -473,6 +482,9 @@ module kiska_solver #(
   logic [LANES-1:0]        hazard;
   logic                    stall;
   logic [LANES-1:0]        issue;
+  logic [LANES-1:0]        issue_entry_write;
+  logic [LANES-1:0]        issue_temporary_write;
+  logic [LANES-1:0][5:0]   issue_write_address;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_hazard
     assign hazard[lane] = operation[lane].valid
@@ -483,6 +495,9 @@ module kiska_solver #(
                               || (operation[lane].b_reciprocal
                                   && reciprocal_pending[operation[lane].reciprocal]));
     assign issue[lane] = operation[lane].valid && !stall;
+    assign issue_entry_write[lane] = issue[lane] && operation[lane].write_entry;
+    assign issue_temporary_write[lane] = issue[lane] && operation[lane].write_temporary;
+    assign issue_write_address[lane] = operation[lane].write_address;
   end
 
   assign stall = |hazard;
@@ -622,7 +637,7 @@ module kiska_solver #(
     entry_clear = '0;
     for (int index = 0; index < 36; index++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (issue[lane] && operation[lane].write_entry && operation[lane].write_address == 6'(index)) begin
+        if (issue_entry_write[lane] && issue_write_address[lane] == 6'(index)) begin
           entry_set[index] = 1'b1;
         end
         if (lane_write_valid[lane] && lane_write_address[lane] == 6'(index)) begin
@@ -633,11 +648,13 @@ module kiska_solver #(
         entry_clear[index] = 1'b1;
       end
     end
+  end
 
-    for (int lane = 0; lane < LANES; lane++) begin
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_temporary
+    always_comb begin
       for (int index = 0; index < 8; index++) begin
-        temporary_set[lane][index] = issue[lane] && operation[lane].write_temporary
-                                     && operation[lane].write_address[2:0] == 3'(index);
+        temporary_set[lane][index] = issue_temporary_write[lane]
+                                     && issue_write_address[lane][2:0] == 3'(index);
         temporary_clear[lane][index] = lane_temporary_valid[lane]
                                        && lane_temporary_index[lane] == 3'(index);
       end
@@ -728,7 +745,8 @@ module kiska_solver #(
   end
 
   // The beat is assembled in place, because the first entry of the next beat is read only in the
-  // cycle that the previous beat moves.
+  // cycle that the previous beat moves. Each slot has a constant select: for a variable one Yosys
+  // writes a part-select with a negative base, which Verilator reads as base zero.
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_valid <= 1'b0;
@@ -743,7 +761,11 @@ module kiska_solver #(
 
   always_ff @(posedge clk) begin
     if (drain_read) begin
-      beat_data[drain_slot*32 +: 32] <= read_data[DRAIN_PORT];
+      for (int slot = 0; slot < 4; slot++) begin
+        if (drain_slot == 2'(slot)) begin
+          beat_data[slot*32 +: 32] <= read_data[DRAIN_PORT];
+        end
+      end
       beat_last <= drain_beat == 4'd8;
     end
   end
@@ -773,13 +795,15 @@ module kiska_solver #(
   );
 
   // Checks
-  // An independent record of the writes in flight: every read at issue, at the pivot and at the
-  // drain must find its entry landed.
-  logic [3:0][LANES-1:0]      flight_entry;
-  logic [3:0][LANES-1:0]      flight_temporary;
-  logic [3:0][LANES-1:0][5:0] flight_address;
-  logic [35:0]                landed;
-  logic [7:0]                 reciprocal_landed;
+  // An independent record of the writes in flight, slot stage*LANES + lane for four stages: every
+  // read at issue, at the pivot and at the drain must find its entry landed.
+  localparam int FLIGHT_SLOTS = 4 * LANES;
+
+  logic [FLIGHT_SLOTS-1:0]      flight_entry;
+  logic [FLIGHT_SLOTS-1:0]      flight_temporary;
+  logic [FLIGHT_SLOTS-1:0][5:0] flight_address;
+  logic [35:0]                  landed;
+  logic [7:0]                   reciprocal_landed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -787,20 +811,13 @@ module kiska_solver #(
       flight_temporary <= '0;
     end
     else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        flight_entry[0][lane] <= issue[lane] && operation[lane].write_entry;
-        flight_temporary[0][lane] <= issue[lane] && operation[lane].write_temporary;
-      end
-      flight_entry[3:1] <= flight_entry[2:0];
-      flight_temporary[3:1] <= flight_temporary[2:0];
+      flight_entry <= {flight_entry[FLIGHT_SLOTS-LANES-1:0], issue_entry_write};
+      flight_temporary <= {flight_temporary[FLIGHT_SLOTS-LANES-1:0], issue_temporary_write};
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      flight_address[0][lane] <= operation[lane].write_address;
-    end
-    flight_address[3:1] <= flight_address[2:0];
+    flight_address <= {flight_address[FLIGHT_SLOTS-LANES-1:0], issue_write_address};
   end
 
   always_ff @(posedge clk) begin
@@ -819,36 +836,36 @@ module kiska_solver #(
   end
 
   function automatic logic entry_in_flight(input logic [5:0] address,
-                                           input logic [3:0][LANES-1:0] valid,
-                                           input logic [3:0][LANES-1:0][5:0] addresses);
+                                           input logic [FLIGHT_SLOTS-1:0] valid,
+                                           input logic [FLIGHT_SLOTS-1:0][5:0] addresses);
     logic found;
     found = 1'b0;
-    for (int stage = 0; stage < 4; stage++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (valid[stage][lane] && addresses[stage][lane] == address) begin
-          found = 1'b1;
-        end
-      end
-    end
-    return found;
-  endfunction
-
-  function automatic logic temporary_in_flight(input int lane, input logic [2:0] index,
-                                               input logic [3:0][LANES-1:0] valid,
-                                               input logic [3:0][LANES-1:0][5:0] addresses);
-    logic found;
-    found = 1'b0;
-    for (int stage = 0; stage < 4; stage++) begin
-      if (valid[stage][lane] && addresses[stage][lane][2:0] == index) begin
+    for (int slot = 0; slot < FLIGHT_SLOTS; slot++) begin
+      if (valid[slot] && addresses[slot] == address) begin
         found = 1'b1;
       end
     end
     return found;
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (!rst && solving) begin
-      for (int lane = 0; lane < LANES; lane++) begin
+  function automatic logic temporary_in_flight(input int lane, input logic [2:0] index,
+                                               input logic [FLIGHT_SLOTS-1:0] valid,
+                                               input logic [FLIGHT_SLOTS-1:0][5:0] addresses);
+    logic       found;
+    logic [2:0] written;
+    found = 1'b0;
+    for (int stage = 0; stage < 4; stage++) begin
+      written = 3'(addresses[stage*LANES + lane]);
+      if (valid[stage*LANES + lane] && written == index) begin
+        found = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_check
+    always_ff @(posedge clk) begin
+      if (!rst && solving) begin
         if (issue[lane] && operation[lane].a_entry) begin
           assert (landed[operation[lane].a_address]
                   && !entry_in_flight(operation[lane].a_address, flight_entry, flight_address))
@@ -873,6 +890,11 @@ module kiska_solver #(
                       operation[lane].reciprocal);
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && solving) begin
       if (pivot_read) begin
         assert (landed[pivot_address] && !entry_in_flight(pivot_address, flight_entry, flight_address))
         else $error("solver: pivot read of entry %0d before its write lands", pivot_address);

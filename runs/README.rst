@@ -1,0 +1,23 @@
+===============
+Kiska-IRC runs
+===============
+
+One row per run that reached a stage worth recording. Slack is at SS with 5%
+derates and the locked uncertainties, in ps. Placed figures use ideal clocks
+and estimated wires, and are taken in sign-off's func view (``scan_en`` held
+low). A dash means that the run did not reach the stage that gives the figure.
+The records beside this file give the cause and the fix of each run that
+decided something.
+
+=========== ========== ========== ============ ============= ====== ======== ===== ================= =========================================
+run         commit     stage      WNS (ps)     TNS (ns)      hold   overflow DRC   area (um2)        record
+=========== ========== ========== ============ ============= ====== ======== ===== ================= =========================================
+trial_l2    68be7fb    synthesis  --           --            --     --       --    9,004 cells       2026-12-23_synth_lanes.rst (L = 2)
+trial_l3    68be7fb    synthesis  --           --            --     --       --    11,102 cells      2026-12-23_synth_lanes.rst (L = 3)
+flow 17:48  68be7fb+   placement  -522.3       -497.5        --     --       --    52.0% of core     2026-12-23_placement_guide.rst (diverged)
+gpl_noblock 68be7fb+   global pl. -40.9        --            --     --       --    --                2026-12-23_placement_guide.rst
+lead_l2     fce1936    placement  -65.2        see record    --     --       --    51.8% of core     2026-12-23_placement_guide.rst
+=========== ========== ========== ============ ============= ====== ======== ===== ================= =========================================
+
+The die of run ``lead_l2`` is 382.8 x 99.1 um (core 378.4 x 94.8 um, 35,864 um2)
+with 76,461 placed cells, 0% SLVT, and 16 scan chains of 470 to 471 flops.
