@@ -17,6 +17,8 @@ trial_l3    68be7fb    synthesis  --           --            --     --       -- 
 flow 17:48  68be7fb+   placement  -522.3       -497.5        --     --       --    52.0% of core     2026-12-23_placement_guide.rst (diverged)
 gpl_noblock 68be7fb+   global pl. -40.9        --            --     --       --    --                2026-12-23_placement_guide.rst
 lead_l2     fce1936    placement  -65.2        see record    --     --       --    51.8% of core     2026-12-23_placement_guide.rst
+lead_l2     fce1936    clock tree -38.8        -0.99         +8.8   --       --    87,015 cells      2026-12-23_cts_grt_trial.rst
+lead_l2     fce1936    global rt. -47.0        -0.54         +10.0  0        --    88,233 cells      2026-12-23_cts_grt_trial.rst
 =========== ========== ========== ============ ============= ====== ======== ===== ================= =========================================
 
 The die of run ``lead_l2`` is 382.8 x 99.1 um (core 378.4 x 94.8 um, 35,864 um2)
