@@ -525,5 +525,18 @@ Frozen outline
 --------------
 
 The outline is fixed at RTL freeze from the measured areas. Until then the
-flow derives it from the synthesized cell area, and the figures are recorded
-in the runs table.
+floorplan stage derives it from the synthesized cell area. At L = 2 the
+synthesized cells take 9,196 um2 and the six SRAMs 8,730 um2, so 50%
+utilization asks for 35,852 um2. The core is 94.77 um tall (351 rows of
+0.27 um, enough for the 84 um SRAMs and their halos) and 378.43 um wide,
+which is 35,864 um2 at an aspect of 3.99. With a 2.16 um margin the die is
+382.75 x 99.09 um (run ``lead_l2``).
+
+============== ========== ============================================
+region         width (um) content at that run
+============== ========== ============================================
+control        7.8        323 um2 of cells
+ingress        87.5       455 um2 of cells and the two ingress SRAMs
+register file  113.4      4,836 um2 of cells, placed at 49%
+covariance     169.7      3,582 um2 of cells and the four covariance SRAMs
+============== ========== ============================================

@@ -10,9 +10,10 @@ at 1.125 GHz at SS, with an AHB-Lite control port.
 
 ![placed kiska_irc](doc/images/placement.png)
 
-The design is at its first full-size placement. It is not signed off: the
-clock tree, routing, GDS and the whole sign-off run are still to come, and
-the table below says which targets have a measured figure so far. Every
+The design is placed at full size, and a trial clock tree and global route
+of that placement have run. It is not signed off: detailed routing, the GDS
+and the whole sign-off run are still to come, and the table below says which
+targets have a measured figure so far. Every
 figure names the run and commit that made it; runs are recorded in `runs/`.
 
 ## Targets and measured results
@@ -27,7 +28,9 @@ figure names the run and commit that made it; runs are recorded in `runs/`.
 | SLVT share | at most 25% of cells | 0% placed (RVT 71%, LVT 29%) | `lead_l2` placement |
 | utilization | 50% at the start | 51.8% placed, core 378.4 x 94.8 um, die 382.8 x 99.1 um | `lead_l2` floorplan and placement |
 | scan | 16 chains within one flop | 16 chains of 470 to 471 flops, one lockup latch | `lead_l2` scan stitching |
-| hold at FF, routed timing, IR drop, DRC, LVS | met | not measured yet | |
+| after clock tree and global route (trial) | setup and hold met | SS setup WNS -47.0 ps, TNS -0.54 ns; FF hold WNS +10.0 ps; overflow 0; antennas 0; 88,233 cells | `lead_l2` cts and grt (fce1936) |
+| clock skew | no target of its own | `clk` insertion 359 to 492 ps at SS (spread 133 ps), `hclk` 99 to 104 ps | `lead_l2` cts |
+| routed timing, IR drop, DRC, LVS, power | met | not measured yet | |
 
 `signoff run --early` on the placed database passes its checks (lock,
 placement taps, constrained, exceptions, sdc; run `lead_l2`, SIGNOFF PARTIAL).
