@@ -212,3 +212,30 @@ Second review
        follows from the last handshake by a fixed rule (specification, Solve
        timing).
      - bench run ``workload``
+
+Status of the covering tests and runs
+=====================================
+
+============================ ==========================================================
+finding                      result so far
+============================ ==========================================================
+L1, S1, S2                   bench run ``errors`` passes (sign-off bench check, commit
+                             ``cd4e98b`` and later)
+L2, L3, L4, S4               bench runs ``resets_traffic``, ``resets_alone`` and
+                             ``resets_both`` pass; the edge unit bench sweeps each reset
+                             over every cycle of a transfer and passes
+L5, O4, S5                   bench run ``workload`` passes bit-exact, ``group_cycles_max``
+                             388 with group 0 counted; the store's one-access assertion
+                             never fired
+O1                           bench run ``paced`` passes: longest hold-off 184 cycles,
+                             before the vector that follows group 45 (bound 240)
+B1, B3, B5, S3               ``flow/check_floorplan.py`` passes on run ``lead_l2``
+                             (orientations R0 and MY, grid offsets, halos, pin sides,
+                             register-file region at 49%); global route of that run has
+                             no overflow. The SRAM pins are not detail-routed yet.
+B2                           the power-grid stage's supply check passes on run
+                             ``lead_l2``; sign-off ``grid`` and ``macros`` have not run
+B4, O2                       recorded in the runs (L = 2: 78,821 cells synthesized,
+                             76,461 placed; L = 3: 97,725 synthesized)
+O3                           as B3
+============================ ==========================================================
