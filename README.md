@@ -36,6 +36,25 @@ figure names the run and commit that made it; runs are recorded in `runs/`.
 placement taps, constrained, exceptions, sdc; run `lead_l2`, SIGNOFF PARTIAL).
 `signoff` figures that need routing are open.
 
+## Open items
+
+- Placed WNS at SS is -65.2 ps before timing repair, 20 ps past the aim of
+  about 5% of the period at placement; the trial tree and global route repair
+  it to -38.8 and -47.0 ps. The worst paths are the lane's accumulate stage and
+  the scheduler's solved counter.
+- `scan_en` is buffered by the placement's electrical repair as a long chain
+  (about 3.9 ns to the farthest flop). The func mode holds it low, but the
+  shift mode's 5 ns cycle would be missed: it needs a built buffer tree.
+- The `clk` tree spreads 133 ps at SS between the gated register-file entries
+  and the lane registers.
+- Detailed routing, GDS, extraction and the whole `signoff run` have not run
+  to completion; the pending list is therefore not written yet.
+- Three mutants survive the bench (28 of 30 and 19 of 20 are caught, above the
+  bars): the one-cycle boundary of the 64-cycle quiet rule in
+  `kiska_ingress`, a stuck symbol flag of the malformed-group drop in
+  `kiska_scheduler`, and a read capture on write cycles in
+  `kiska_covariance_store`. They have no better test yet.
+
 ## Documents
 
 - `doc/specification.rst`: function, numbers, schedule, clocks, resets, floorplan.
