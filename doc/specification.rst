@@ -526,17 +526,17 @@ Frozen outline
 
 The outline is fixed at RTL freeze from the measured areas. Until then the
 floorplan stage derives it from the synthesized cell area. At L = 2 the
-synthesized cells take 9,196 um2 and the six SRAMs 8,730 um2, so 50%
-utilization asks for 35,852 um2. The core is 94.77 um tall (351 rows of
-0.27 um, enough for the 84 um SRAMs and their halos) and 378.43 um wide,
-which is 35,864 um2 at an aspect of 3.99. With a 2.16 um margin the die is
-382.75 x 99.09 um (run ``lead_l2``).
+synthesized cells take 9,204 um2 and the six SRAMs 8,730 um2, so 50%
+utilization asks for 35,867 um2. The core is 94.77 um tall (351 rows of
+0.27 um, enough for the 84 um SRAMs and their halos) and 378.86 um wide,
+which is 35,905 um2 at an aspect of 4.00. With a 2.16 um margin the die is
+383.18 x 99.09 um (CI run of commit ``8400c51``).
 
 ============== ========== ============================================
-region         width (um) content at that run
+region         width (um) cells at that run, and placed density
 ============== ========== ============================================
-control        7.8        323 um2 of cells
-ingress        87.5       455 um2 of cells and the two ingress SRAMs
-register file  113.4      4,836 um2 of cells, placed at 49%
-covariance     169.7      3,582 um2 of cells and the four covariance SRAMs
+control        7.9        325 um2, 14%
+ingress        87.6       456 um2 and the two ingress SRAMs, 39%
+register file  113.3      4,831 um2, 42%
+covariance     170.1      3,592 um2 and the four covariance SRAMs, 41%
 ============== ========== ============================================

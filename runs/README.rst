@@ -19,6 +19,7 @@ gpl_noblock 68be7fb+   global pl. -40.9        --            --     --       -- 
 lead_l2     fce1936    placement  -65.2        see record    --     --       --    51.8% of core     2026-12-23_placement_guide.rst
 lead_l2     fce1936    clock tree -38.8        -0.99         +8.8   --       --    87,015 cells      2026-12-23_cts_grt_trial.rst
 lead_l2     fce1936    global rt. -47.0        -0.54         +10.0  0        --    88,233 cells      2026-12-23_cts_grt_trial.rst
+ci_clone    8400c51    placement  -139.8       -30.18        --     --       --    52.0% of core     2026-12-23_clean_placement.rst
 =========== ========== ========== ============ ============= ====== ======== ===== ================= =========================================
 
 The die of run ``lead_l2`` is 382.8 x 99.1 um (core 378.4 x 94.8 um, 35,864 um2)

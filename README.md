@@ -24,9 +24,9 @@ figure names the run and commit that made it; runs are recorded in `runs/`.
 | solve, shrink to last beat | at most 1,000 cycles per group | 388 (`group_cycles_max`, group 0 included) | same |
 | bit-exact against the model | every beat | 46 of 46 groups, all ten bench runs pass | same |
 | lanes L | 2 or 3, nearest 50,000 placed cells | L = 2: 78,821 cells synthesized, 76,461 placed; L = 3: 97,725 synthesized | `trial_l2`, `trial_l3`, `lead_l2` (68be7fb, fce1936) |
-| setup at SS with 5% OCV and uncertainty | slack >= 0 after routing (placed: within about 45 ps) | placed, ideal clocks, func with `scan_en` low: WNS -65.2 ps | `lead_l2` placement (fce1936) |
+| setup at SS with 5% OCV and uncertainty | slack >= 0 after routing (placed: within about 45 ps) | placed, ideal clocks, func with `scan_en` low: WNS -139.8 ps, TNS -30.2 ns (clean CI run); -65.2 ps in the earlier `lead_l2` placement | `ci_clone` (8400c51), `lead_l2` (fce1936) |
 | SLVT share | at most 25% of cells | 0% placed (RVT 71%, LVT 29%) | `lead_l2` placement |
-| utilization | 50% at the start | 51.8% placed, core 378.4 x 94.8 um, die 382.8 x 99.1 um | `lead_l2` floorplan and placement |
+| utilization | 50% at the start | 52.0% placed, core 378.9 x 94.8 um, die 383.2 x 99.1 um | `ci_clone` (8400c51) |
 | scan | 16 chains within one flop | 16 chains of 470 to 471 flops, one lockup latch | `lead_l2` scan stitching |
 | after clock tree and global route (trial) | setup and hold met | SS setup WNS -47.0 ps, TNS -0.54 ns; FF hold WNS +10.0 ps; overflow 0; antennas 0; 88,233 cells | `lead_l2` cts and grt (fce1936) |
 | clock skew | no target of its own | `clk` insertion 359 to 492 ps at SS (spread 133 ps), `hclk` 99 to 104 ps | `lead_l2` cts |
@@ -38,10 +38,12 @@ placement taps, constrained, exceptions, sdc; run `lead_l2`, SIGNOFF PARTIAL).
 
 ## Open items
 
-- Placed WNS at SS is -65.2 ps before timing repair, 20 ps past the aim of
-  about 5% of the period at placement; the trial tree and global route repair
-  it to -38.8 and -47.0 ps. The worst paths are the lane's accumulate stage and
-  the scheduler's solved counter.
+- Placed WNS at SS is -139.8 ps in the clean run of the committed design
+  (-65.2 ps in the earlier `lead_l2` placement), past the aim of about 45 ps
+  at placement. The worst path is the shrink unit's one-cycle round and
+  saturate (an eleven-gate OR chain), which needs another register stage. In
+  `lead_l2` the trial tree and global route repaired the placed -65.2 ps to
+  -38.8 and -47.0 ps.
 - `scan_en` is buffered by the placement's electrical repair as a long chain
   (about 3.9 ns to the farthest flop). The func mode holds it low, but the
   shift mode's 5 ns cycle would be missed: it needs a built buffer tree.
