@@ -38,7 +38,11 @@ guide at 45%, plain           stopped at 680 0.46           not timed
 no guide, timing-driven       452           0.10           -40.9 ps estimated
 ============================= ============= ============== =================
 
-The guide was removed. Global placement is now a stage of its own
-(``flow/gpl.tcl``), so that the scan chains can be stitched between it and
-the repair and detailed placement. The register-file density is measured and
-not forced.
+The guide was first removed (run ``lead_l2``). The cause was then found in
+how the placer counts a partial blockage: it fills the blocked share with
+dummy cells that count against the target density, so a guide at 45% left the
+real cells about 5%. ``flow/gpl.tcl`` now sets the blockage so that 45% is
+left to the cells (85% blocked share against the 0.60 target), which converges
+(CI run of commit ``8400c51``, register-file region at 42% placed). Global
+placement is a stage of its own, so that the scan chains can be stitched
+between it and the repair and detailed placement.
