@@ -377,20 +377,25 @@ into the consumer's operand register, in one cycle. The reciprocals reach each
 lane through a separate 8-entry mux. Write ports 0 to L-1 come from the lanes,
 port L from the reciprocal unit (into the reciprocal bank only), and port L+1
 is the load port from the shrink unit. Each entry has its own clock gate,
-whose enable is the OR of the port hits, so the data mux has no hold input. A
-value written at an edge is read by every port in the next cycle, with no
-bypass. Two writes to one entry in one cycle are a solver fault, and an
+whose enable is the OR of the port hits, so the data mux has no hold input.
+Every write port's enable and address come straight from flip-flops in the
+lanes, the reciprocal unit and the shrink unit. The gate's enable is then one
+address compare and an OR, which settles before the early clock edge at the
+gate. A value written at an edge is read by every port in the next cycle,
+with no bypass. Two writes to one entry in one cycle are a solver fault, and an
 assertion catches them.
 
 Lanes
 -----
 
-A lane has an operand register and four stages: partial products and
-compression, carry-propagate add, accumulate, and round and saturate at the
-write. A dependent operation can therefore issue five cycles after its
-source. The lane's temporary ``T`` (one per lane) holds a scaled element
-between two operations, so the three-factor products of the factorization and
-the output never need a register-file entry.
+A lane has an operand register and five stages: partial products and
+compression, carry-propagate add, accumulate, round and saturate, and the
+write register that drives the register file and the temporary. A dependent
+operation can therefore issue six cycles after its source. The outer-product
+sums skip the write register and leave from the accumulator, four cycles after
+the last sample of a round. The lane's temporary ``T`` (one per lane) holds a
+scaled element between two operations, so the three-factor products of the
+factorization and the output never need a register-file entry.
 
 Clocks, resets and modes
 ========================

@@ -1,9 +1,9 @@
 // Complex multiply-accumulate lane. An operation adds a*b or a*conj(b), or its negative, to a 40-bit
 // accumulator: radix-4 Booth partial products are reduced to carry-save form in the first stage,
-// added in the second, accumulated in the third, and rounded and saturated at the write in the
-// fourth. A result goes to a register-file entry or to one of seven temporaries, and an operation
-// that writes a temporary leaves the accumulator alone. In an outer-product job the lane sums
-// x_i*conj(x_j) exactly and hands out the 32-bit sums four cycles after the last sample.
+// added in the second, accumulated in the third, and rounded and saturated into the write register
+// in the fourth. A result goes to a register-file entry or to one of seven temporaries, and an
+// operation that writes a temporary leaves the accumulator alone. In an outer-product job the lane
+// sums x_i*conj(x_j) exactly and hands out the 32-bit sums four cycles after the last sample.
 
 module kiska_lane (
   input  logic        clk,
@@ -419,7 +419,7 @@ module kiska_lane (
     end
   end
 
-  // Stage 4: round and saturate at the write
+  // Stage 4: round and saturate into the write register
   logic [15:0] result_real;
   logic [15:0] result_imaginary;
 
@@ -437,12 +437,27 @@ module kiska_lane (
     end
   end
 
-  assign write_valid = write_stage_valid && write_stage_write_entry;
-  assign write_address = write_stage_write_address;
-  assign write_data = {result_imaginary, result_real};
+  // The register file decodes its clock-gate enables from these outputs, so every write port
+  // leaves the lane straight from a flip-flop.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+      temporary_valid <= 1'b0;
+    end
+    else begin
+      write_valid <= write_stage_valid && write_stage_write_entry;
+      temporary_valid <= write_stage_valid && write_stage_write_temporary;
+    end
+  end
 
-  assign temporary_valid = write_stage_valid && write_stage_write_temporary;
-  assign temporary_index = write_stage_write_address[2:0];
+  always_ff @(posedge clk) begin
+    if (write_stage_valid && (write_stage_write_entry || write_stage_write_temporary)) begin
+      write_address <= write_stage_write_address;
+      write_data <= {result_imaginary, result_real};
+    end
+  end
+
+  assign temporary_index = write_address[2:0];
 
   always_ff @(posedge clk) begin
     for (int index = 1; index < 8; index++) begin
@@ -452,7 +467,7 @@ module kiska_lane (
     end
   end
 
-  // Outer-product sums
+  // Outer-product sums, straight from the accumulator to keep the hand-out at four cycles
   assign sum_valid = write_stage_valid && write_stage_hand_out;
   assign sum_data = {accumulator_imaginary[31:0], accumulator_real[31:0]};
 

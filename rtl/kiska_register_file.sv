@@ -37,7 +37,8 @@ module kiska_register_file #(
   localparam int READS = 2 * LANES + 2;
   localparam int WRITES = LANES + 1;
 
-  // Entry write ports: the lanes, then the load
+  // Entry write ports: the lanes, then the load. Every enable and address comes straight from a
+  // flip-flop, because the clock gate's enable must settle before the early clock edge at the gate.
   logic [WRITES-1:0]       write_enable;
   logic [WRITES-1:0][5:0]  write_address;
   logic [WRITES-1:0][31:0] write_data;

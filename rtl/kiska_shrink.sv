@@ -2,7 +2,7 @@
 // finds the largest diagonal, from which the shrink and the block exponent follow. A second pass
 // walks the 36 entries one a cycle, shrinks each toward the scaled trace, rounds it half up by the
 // exponent, saturates it to 16 bits and writes it through the load port. Every wide step (trace,
-// shifts, priority encoder, rounding) has a pipeline stage of its own.
+// shifts, priority encoder, rounding, saturation) has a pipeline stage of its own.
 
 module kiska_shrink (
   input  logic         clk,
@@ -430,11 +430,28 @@ module kiska_shrink (
     end
   end
 
+  // Round
+  logic        saturate_valid;
+  logic [5:0]  saturate_address;
   logic [32:0] rounded_real;
   logic [32:0] rounded_imaginary;
 
-  assign rounded_real = halved_real[33:1] + {32'd0, halved_real[0]};
-  assign rounded_imaginary = halved_imaginary[33:1] + {32'd0, halved_imaginary[0]};
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      saturate_valid <= 1'b0;
+    end
+    else begin
+      saturate_valid <= round_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (round_valid) begin
+      saturate_address <= round_address;
+      rounded_real <= halved_real[33:1] + {32'd0, halved_real[0]};
+      rounded_imaginary <= halved_imaginary[33:1] + {32'd0, halved_imaginary[0]};
+    end
+  end
 
   // Saturate and write
   always_ff @(posedge clk) begin
@@ -442,13 +459,13 @@ module kiska_shrink (
       write_valid <= 1'b0;
     end
     else begin
-      write_valid <= round_valid;
+      write_valid <= saturate_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (round_valid) begin
-      write_address <= round_address;
+    if (saturate_valid) begin
+      write_address <= saturate_address;
       write_data <= {saturate(rounded_imaginary), saturate(rounded_real)};
     end
   end

@@ -2,7 +2,7 @@
 // product jobs the lanes take their samples from the outer product. A solve loads the group through
 // the shrink unit, then a sequencer of loop counters issues one operation per lane per cycle for the
 // factorization, the inverse of U and the output, and the drain sends the entries in nine beats.
-// Reads happen at issue and writes land four cycles later, so a per-entry scoreboard holds an
+// Reads happen at issue and writes land five cycles later, so a per-entry scoreboard holds an
 // operation whose source is still in flight, and in-order issue keeps every write after the reads
 // that need the old value.
 
@@ -795,9 +795,10 @@ module kiska_solver #(
   );
 
   // Checks
-  // An independent record of the writes in flight, slot stage*LANES + lane for four stages: every
+  // An independent record of the writes in flight, slot stage*LANES + lane for five stages: every
   // read at issue, at the pivot and at the drain must find its entry landed.
-  localparam int FLIGHT_SLOTS = 4 * LANES;
+  localparam int FLIGHT_STAGES = 5;
+  localparam int FLIGHT_SLOTS = FLIGHT_STAGES * LANES;
 
   logic [FLIGHT_SLOTS-1:0]      flight_entry;
   logic [FLIGHT_SLOTS-1:0]      flight_temporary;
@@ -854,7 +855,7 @@ module kiska_solver #(
     logic       found;
     logic [2:0] written;
     found = 1'b0;
-    for (int stage = 0; stage < 4; stage++) begin
+    for (int stage = 0; stage < FLIGHT_STAGES; stage++) begin
       written = 3'(addresses[stage*LANES + lane]);
       if (valid[stage*LANES + lane] && written == index) begin
         found = 1'b1;
