@@ -22,7 +22,7 @@ export $(filter SYNTH_% FLOORPLAN_% PDN_% PLACE_% CHECK_%,$(.VARIABLES))
 COMMON := DESIGN LANES THREADS PLATFORM_DIR DONT_USE
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: synth floorplan pdn place check place_image clean FORCE
+.PHONY: synth floorplan pdn place check place_image clean tcl FORCE
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
@@ -94,7 +94,7 @@ $(BUILD)/stitch.odb: $(BUILD)/stitch.hash
 
 # Repair and detailed placement
 $(BUILD)/place.hash: $(BUILD)/stitch.odb FORCE
-	$(call stamp,$< $(FLOW)/common.tcl $(FLOW)/place.tcl $(FUNC_SDC),$(COMMON) $(filter PLACE_%,$(.VARIABLES)))
+	$(call stamp,$< $(FLOW)/common.tcl $(FLOW)/place.tcl $(FLOW)/scan_enable_tree.tcl $(FUNC_SDC),$(COMMON) $(filter PLACE_%,$(.VARIABLES)))
 
 $(BUILD)/place.odb: $(BUILD)/place.hash
 	$(call run,place,$(OPENROAD) $(FLOW)/place.tcl)
@@ -104,6 +104,10 @@ place_image: $(BUILD)/images/placement.png
 $(BUILD)/images/placement.png: $(BUILD)/place.odb $(FLOW)/placement_image.py
 	@mkdir -p $(dir $@)
 	$(PYTHON_EXE) $(FLOW)/placement_image.py --input $(BUILD)/reports/place_cells.csv --output $@
+
+# Any OpenROAD script with the flow's settings: make -f flow/Makefile tcl SCRIPT=file
+tcl:
+	$(OPENROAD) $(SCRIPT)
 
 include $(FLOW)/backend.mk
 

@@ -64,6 +64,10 @@ if {[llength $problems]} {
   stage_fail "illegal macros: [join $problems {; }]"
 }
 
+# Scan enable tree, ahead of repair
+source $::env(FLOW_DIR)/scan_enable_tree.tcl
+scan_enable_tree scan_en [setting SCAN_ENABLE_TREE]
+
 # Electrical repair and legalization
 estimate_parasitics -placement
 set started [clock seconds]

@@ -93,6 +93,8 @@ PLACE_DENSITY := 0.60
 PLACE_PADDING_REGISTER_FILE := 1
 PLACE_SLVT := 0
 PLACE_CLOCK_WIRE_LAYER := M5
+# Scan enable tree, leaves first: buffer, tile width and height (um), loads
+PLACE_SCAN_ENABLE_TREE := BUFx4f_ASAP7_75t_R 12 12 24 BUFx8_ASAP7_75t_R 48 48 16 BUFx12f_ASAP7_75t_R 200 100 16
 
 # Floorplan check of the placed design
 CHECK_UTILIZATION_MAX := 0.60

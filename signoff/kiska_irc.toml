@@ -3,10 +3,14 @@ include = "signoff/kiska_irc.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder; another run's folder can be judged with -D build=...
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
@@ -60,3 +64,24 @@ reason = "scan flops, chains and lockup latches are inserted after synthesis by 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the other"
+
+# Branches that no port sequence reaches
+[[coverage.exclude]]
+module = "kiska_ingress"
+text = ["pending_valid && old_drop ? group_tags"]
+reason = "a pending drop report follows a vector with res_tlast, so no group is partly received and no tag change or timeout can come with it"
+
+[[coverage.exclude]]
+module = "kiska_scheduler"
+text = ["if (group_number < 6'(GROUPS)) begin"]
+reason = "only tags of 45 or less reach the head group number once a group is stored, and before that group_ready is low and the state is not read"
+
+[[coverage.exclude]]
+module = "kiska_shrink"
+text = ["if (!value[32]) begin"]
+reason = "the largest shrunk diagonal is a sum of squared magnitudes plus a share of the trace, so it is never negative"
+
+[[coverage.exclude]]
+module = "kiska_solver"
+text = ["if (valid[slot] && addresses[slot] == address) begin", "if (valid[stage*LANES + lane] && written == index) begin"]
+reason = "searches of the writes in flight that only the solver's assertions call, and that hit only on a read racing its write"
