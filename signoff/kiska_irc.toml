@@ -6,10 +6,11 @@ patience = 4
 # The flow's build folder; another run's folder can be judged with -D build=...
 [vars]
 build = "build/flow"
+stage = "final"
 
 [files]
 synth = "$build/synth.v"
-odb = "$build/final.odb"
+odb = "$build/$stage.odb"
 gds = "$build/final.gds"
 
 [[mode]]
@@ -85,3 +86,21 @@ reason = "the largest shrunk diagonal is a sum of squared magnitudes plus a shar
 module = "kiska_solver"
 text = ["if (valid[slot] && addresses[slot] == address) begin", "if (valid[stage*LANES + lane] && written == index) begin"]
 reason = "searches of the writes in flight that only the solver's assertions call, and that hit only on a read racing its write"
+
+# Crossings between clk and hclk (the specification, Clocks and resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.u_config_handshake.acknowledge_reg", "u_ahb_regs.u_config_handshake.request_reg", "u_ahb_regs.u_status_handshake.acknowledge_reg", "u_ahb_regs.u_status_handshake.request_reg"]
+reason = "request and acknowledge toggles of the configuration and status handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["reset_pipe[3]_reg", "u_ahb_regs.ahb_reset_reg"]
+reason = "each domain's reset is seen in the other through a three-flop reset synchronizer, so that a reset of one clock alone clears the logic that the other side reads"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_config_handshake.held[*]_reg", "u_ahb_regs.u_status_handshake.held[*]_reg"]
+to = ["u_ahb_regs.u_config_handshake.dst_data[*]_reg", "u_ahb_regs.u_status_handshake.dst_data[*]_reg"]
+reason = "held words of the handshakes: the source loads a word only while no request is open, and the destination captures it when its synchronized request toggle differs from its acknowledge"
