@@ -24,7 +24,7 @@ synth floorplan pdn scan gpl stitch place cts grt route final gds timing images 
 # Continuous integration: the bench by sign-off, the flow through placement,
 # the early sign-off run on that database and the floorplan and scan checks
 ci: model
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(FLOW_MAKE) place
 	$(MAKE) early checks
 

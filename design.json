@@ -65,7 +65,8 @@
       "+test=ahb",
       "+test=resets_traffic",
       "+test=resets_alone +seed=3",
-      "+test=resets_both +seed=4"
+      "+test=resets_both +seed=4",
+      "+test=group_rules"
     ]
   },
   "spec": "doc/specification.rst",
