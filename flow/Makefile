@@ -21,8 +21,9 @@ export $(filter SYNTH_% FLOORPLAN_% PDN_% PLACE_% CHECK_%,$(.VARIABLES))
 
 COMMON := DESIGN LANES THREADS PLATFORM_DIR DONT_USE
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD_PYTHON := openroad -python -no_splash
 
-.PHONY: synth floorplan pdn place check place_image clean tcl FORCE
+.PHONY: synth floorplan pdn place check place_image clean tcl sources FORCE
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
@@ -70,6 +71,10 @@ $(BUILD)/pdn.hash: $(BUILD)/floorplan.odb FORCE
 
 $(BUILD)/pdn.odb: $(BUILD)/pdn.hash
 	$(call run,pdn,$(OPENROAD) $(FLOW)/pdn.tcl)
+
+# Feed points of the IR analysis, from the grid (signoff/kiska_irc.sources.toml)
+sources: $(BUILD)/pdn.odb
+	$(OPENROAD_PYTHON) $(FLOW)/power_sources.py $< $(ROOT)/signoff/kiska_irc.sources.toml
 
 # Scan flops in place of the plain flops
 $(BUILD)/scan.hash: $(BUILD)/pdn.odb FORCE

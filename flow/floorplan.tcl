@@ -118,6 +118,19 @@ set least_width [tcl::mathop::+ {*}[dict values $least]]
 # register file, by their logic, so that the register file stays at its density
 set core_width [expr {max($area_width, $least_width)}]
 set core_width [expr {ceil($core_width / 0.432 - 1e-6) * 0.432}]
+
+# The outline is frozen with the RTL. The frozen core must still hold what
+# the regions and the upright SRAMs need.
+if {[setting FROZEN_CORE] ne ""} {
+  lassign [setting FROZEN_CORE] frozen_width frozen_height
+  note [format "outline: frozen core %.3f x %.3f um, derived %.3f x %.3f um" \
+    $frozen_width $frozen_height $core_width $core_height]
+  if {$frozen_width < $least_width || $frozen_height < $covariance_height + 2 * $halo} {
+    stage_fail "the frozen core is smaller than the regions and SRAMs need"
+  }
+  set core_width $frozen_width
+  set core_height $frozen_height
+}
 set spare [expr {$core_width - $least_width}]
 set shared [expr {[dict get $logic_width control] + [dict get $logic_width ingress] + [dict get $logic_width covariance]}]
 set region_width [dict create]

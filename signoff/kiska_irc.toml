@@ -1,5 +1,5 @@
 # Sign-off configuration of kiska_irc; the limits come from the specification
-include = "signoff/kiska_irc.limits.toml"
+include = ["signoff/kiska_irc.limits.toml", "signoff/kiska_irc.sources.toml"]
 design = "design.json"
 patience = 4
 
