@@ -9,8 +9,12 @@ SIGNOFF_THREADS ?= 4
 
 # Reset check: the RTL always, a gate netlist when one is named
 XCHECK_VIEW ?= rtl
-XCHECK_NETLIST ?=
+XCHECK_NETLIST ?= $(BUILD)/final.v
 XCHECK_NETLIST_FLAGS ?= --controls-only
+
+# Scan shift through every chain of the routed design
+SHIFT_DATABASE ?= $(BUILD)/final.odb
+SHIFT_CHAINS ?= $(BUILD)/scan_chains.json
 
 # Threshold-voltage shares, one column a stage
 SLVT_DATABASES ?= $(BUILD)/synth.v $(BUILD)/place.odb $(BUILD)/final.odb
@@ -19,15 +23,18 @@ SLVT_DATABASES ?= $(BUILD)/synth.v $(BUILD)/place.odb $(BUILD)/final.odb
 REGFILE_DATABASE ?= $(BUILD)/final.odb
 CLOCK_DATABASE ?= $(BUILD)/final.odb
 
-.PHONY: all xcheck slvt regfile-report clock-report
+.PHONY: all xcheck scan-shift slvt regfile-report clock-report
 
-all: xcheck slvt regfile-report clock-report
+all: xcheck scan-shift slvt regfile-report clock-report
 
 xcheck:
 	$(PYTHON) $(SIGNOFF_DIR)/xcheck.py --view $(XCHECK_VIEW)
 ifneq ($(XCHECK_NETLIST),)
 	$(PYTHON) $(SIGNOFF_DIR)/xcheck.py --view netlist --netlist $(XCHECK_NETLIST) $(XCHECK_NETLIST_FLAGS)
 endif
+
+scan-shift:
+	$(PYTHON) $(ROOT)/tests/scan/run_shift.py $(SHIFT_DATABASE) $(SHIFT_CHAINS) --work $(BUILD)/scan_shift
 
 slvt:
 	$(PYTHON) $(SIGNOFF_DIR)/slvt_share.py $(SLVT_DATABASES)
