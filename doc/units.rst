@@ -136,7 +136,8 @@ ingress ports       both  ``group_*``, ``partial``, ``quiet_64``, ``symbol0_seen
 ``job_release``     in    pulse from the outer product: the job has read its last vector,
                           so the next job may start with no gap
 ``job_done``        in    pulse from the store: the job's last write has landed
-``group_sent``      in    pulse: the last beat of a group has moved at the ``inv_`` port
+``group_sent``      in    pulse, one cycle after the last beat of a group has moved at
+                          the ``inv_`` port
 ``store_busy``      in    the merge pipeline is not empty
 ``solve_start``     out   pulse
 ``solve_number``    out   6 bits

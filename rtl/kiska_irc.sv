@@ -155,7 +155,15 @@ module kiska_irc #(
   logic       solve_busy;
   logic       group_sent;
 
-  assign group_sent = inv_tvalid && inv_tready && inv_tlast;
+  // Registered at the port, because inv_tready arrives late in the cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_sent <= 1'b0;
+    end
+    else begin
+      group_sent <= inv_tvalid && inv_tready && inv_tlast;
+    end
+  end
 
   kiska_scheduler u_scheduler (
     .clk           (clk),

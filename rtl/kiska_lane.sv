@@ -209,7 +209,8 @@ module kiska_lane (
   logic [31:0] operand_b;
   logic        operand_start;
   logic        operand_negate;
-  logic        operand_conjugate;
+  logic        operand_negate_real;
+  logic        operand_negate_imaginary;
   logic        operand_round;
   logic        operand_round_12;
   logic        operand_write_entry;
@@ -233,7 +234,8 @@ module kiska_lane (
       operand_b <= b_entry ? entry_b : b_other;
       operand_start <= issue_start;
       operand_negate <= issue_negate;
-      operand_conjugate <= issue_conjugate;
+      operand_negate_real <= issue_negate ^ !issue_conjugate;
+      operand_negate_imaginary <= issue_negate ^ issue_conjugate;
       operand_round <= issue_round;
       operand_round_12 <= issue_round_12;
       operand_write_entry <= issue_write_entry;
@@ -264,11 +266,11 @@ module kiska_lane (
     real_first = booth_rows(operand_a[15:0], real_digits.one, real_digits.two, real_digits.sign,
                             operand_negate);
     real_second = booth_rows(operand_a[31:16], imaginary_digits.one, imaginary_digits.two,
-                             imaginary_digits.sign, operand_negate ^ !operand_conjugate);
+                             imaginary_digits.sign, operand_negate_real);
     imaginary_first = booth_rows(operand_a[31:16], real_digits.one, real_digits.two, real_digits.sign,
                                  operand_negate);
     imaginary_second = booth_rows(operand_a[15:0], imaginary_digits.one, imaginary_digits.two,
-                                  imaginary_digits.sign, operand_negate ^ operand_conjugate);
+                                  imaginary_digits.sign, operand_negate_imaginary);
 
     rows_real = {real_second.rows, real_first.rows, real_second.corrections,
                  BOOTH_BIAS | real_first.corrections};

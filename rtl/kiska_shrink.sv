@@ -2,7 +2,7 @@
 // finds the largest diagonal, from which the shrink and the block exponent follow. A second pass
 // walks the 36 entries one a cycle, shrinks each toward the scaled trace, rounds it half up by the
 // exponent, saturates it to 16 bits and writes it through the load port. Every wide step (trace,
-// shifts, priority encoder, rounding, saturation) has a pipeline stage of its own.
+// shifts, priority encoder, shrink subtraction, rounding, saturation) has a pipeline stage of its own.
 
 module kiska_shrink (
   input  logic         clk,
@@ -358,6 +358,33 @@ module kiska_shrink (
     end
   end
 
+  // Shift by s
+  logic        scale_valid;
+  logic [5:0]  scale_address;
+  logic        scale_diagonal;
+  logic [63:0] scale_value;
+  logic [31:0] scaled_real;
+  logic [31:0] scaled_imaginary;
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      scale_valid <= 1'b0;
+    end
+    else begin
+      scale_valid <= select_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select_valid) begin
+      scale_address <= select_address;
+      scale_diagonal <= select_diagonal;
+      scale_value <= select_value;
+      scaled_real <= 32'($signed(select_value[31:0]) >>> shift_amount);
+      scaled_imaginary <= 32'($signed(select_value[63:32]) >>> shift_amount);
+    end
+  end
+
   // Shrink: v - (v >> s), which stays within 32 bits
   logic        shrink_valid;
   logic [5:0]  shrink_address;
@@ -370,16 +397,16 @@ module kiska_shrink (
       shrink_valid <= 1'b0;
     end
     else begin
-      shrink_valid <= select_valid;
+      shrink_valid <= scale_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (select_valid) begin
-      shrink_address <= select_address;
-      shrink_diagonal <= select_diagonal;
-      shrunk_real <= select_value[31:0] - 32'($signed(select_value[31:0]) >>> shift_amount);
-      shrunk_imaginary <= select_value[63:32] - 32'($signed(select_value[63:32]) >>> shift_amount);
+    if (scale_valid) begin
+      shrink_address <= scale_address;
+      shrink_diagonal <= scale_diagonal;
+      shrunk_real <= scale_value[31:0] - scaled_real;
+      shrunk_imaginary <= scale_value[63:32] - scaled_imaginary;
     end
   end
 
