@@ -6,7 +6,7 @@ BUILD := $(CURDIR)/build/flow
 FLOW_MAKE := $(MAKE) -f flow/Makefile BUILD=$(BUILD)
 
 .PHONY: all model cases bench-unit ci ci-flow early checks signoff handoff \
-  synth floorplan pdn scan gpl stitch place cts grt route final gds timing images
+  synth floorplan pdn scan gpl stitch place cts grt route eco final gds timing images
 
 all: handoff
 
@@ -18,7 +18,7 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 # Flow stages
-synth floorplan pdn scan gpl stitch place cts grt route final gds timing images handoff:
+synth floorplan pdn scan gpl stitch place cts grt route eco final gds timing images handoff:
 	$(FLOW_MAKE) $@
 
 # Continuous integration: the bench by sign-off, the flow through placement,

@@ -4,17 +4,18 @@ include $(FLOW)/settings_backend.mk
 HANDOFF ?= $(ROOT)/build/handoff
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 export HANDOFF
-export $(filter CTS_% GRT_% DRT_% FINAL_%,$(.VARIABLES))
+export $(filter CTS_% GRT_% DRT_% ECO_% FINAL_%,$(.VARIABLES))
 
 TIMING_VIEWS := $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(mode)_$(corner)))
 HANDOFF_FILES := $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(FINAL_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) \
   $(HANDOFF)/$(DESIGN).v $(foreach corner,$(FINAL_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef) \
   $(HANDOFF)/$(DESIGN).sdc $(HANDOFF)/$(DESIGN).gds
 
-.PHONY: cts grt route final gds timing handoff images
+.PHONY: cts grt route eco final gds timing handoff images
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 timing: $(foreach view,$(TIMING_VIEWS),$(BUILD)/reports/timing_$(view).txt)
@@ -42,8 +43,15 @@ $(BUILD)/route.hash: $(BUILD)/grt.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/route.hash
 	$(call run,route,$(OPENROAD) $(FLOW)/drt.tcl)
 
+# Timing ECO on the routed database
+$(BUILD)/eco.hash: $(BUILD)/route.odb FORCE
+	$(call stamp,$< $(BUILD)/route.spef $(FLOW)/common.tcl $(FLOW)/report.tcl $(FLOW)/eco.tcl $(FUNC_SDC),$(COMMON) PLACE_SLVT GRT_SIGNAL_LAYERS GRT_CLOCK_LAYERS GRT_ADJUSTMENT DRT_END_ITERATION FINAL_RCX_RULES $(filter ECO_%,$(.VARIABLES)))
+
+$(BUILD)/eco.odb: $(BUILD)/eco.hash
+	$(call run,eco,$(OPENROAD) $(FLOW)/eco.tcl)
+
 # Fill, netlist, DEF and parasitics
-$(BUILD)/final.hash: $(BUILD)/route.odb FORCE
+$(BUILD)/final.hash: $(BUILD)/eco.odb FORCE
 	$(call stamp,$< $(FLOW)/common.tcl $(FLOW)/final.tcl $(FUNC_SDC),$(COMMON) FINAL_FILL_CELLS FINAL_RCX_RULES FINAL_CORNERS)
 
 $(BUILD)/final.odb: $(BUILD)/final.hash

@@ -56,3 +56,13 @@ if {$violations > 0 || $antennas > 0 || !$routed} {
 }
 
 write_db $build/route.odb
+
+# Parasitics for the timing ECO. Extraction drops the router's patches from the
+# database in memory, so it comes after the database is written.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(FINAL_RCX_RULES)
+file delete -force $build/route.spef
+write_spef $build/route.spef
+if {![file exists $build/route.spef]} {
+  stage_fail "no parasitics written for the routed database"
+}

@@ -29,6 +29,11 @@ GRT_WNS_LIMIT_PS := -100
 # Detailed routing
 DRT_END_ITERATION := 64
 
+# Timing ECO on the routed database
+ECO_SETUP_MARGIN_PS := 5
+ECO_HOLD_MARGIN_PS := 5
+ECO_MAX_BUFFER_PERCENT := 5
+
 # Fill, extraction and views
 FINAL_FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 FINAL_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules

@@ -1,0 +1,115 @@
+# Timing ECO on the routed database of kiska_irc
+# Setup at SS and hold at FF are judged on extracted parasitics. Where either
+# misses, the repairs go in, the cells are legalized, and only the nets whose
+# pins changed or moved are routed again. A routed design that meets both is
+# passed on unchanged.
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/report.tcl
+
+read_db $build/route.odb
+set block [ord::get_db_block]
+set reports $build/reports
+
+proc setting {name} {
+  return $::env(ECO_$name)
+}
+
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_dont_use $::env(DONT_USE)
+if {!$::env(PLACE_SLVT)} {
+  set_dont_use *_ASAP7_75t_SL
+}
+set_routing_layers -signal $::env(GRT_SIGNAL_LAYERS) -clock $::env(GRT_CLOCK_LAYERS)
+foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set_parasitics_estimate
+read_spef $build/route.spef
+set before [slack_lines]
+set setup [sta::worst_slack -max -scene slow]
+set hold [sta::worst_slack -min -scene fast]
+
+# Connections and places of every net, to find what the repairs touched
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]@[[$inst getMaster] getName]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+set changed {}
+if {$setup < 0 || $hold < 0} {
+  set old [net_signatures]
+  # The repairs see the global routes' estimate, the extracted slack decides
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin [setting SETUP_MARGIN_PS] -repair_tns 100 \
+      -max_buffer_percent [setting MAX_BUFFER_PERCENT] -verbose
+  }
+  repair_timing -hold -hold_margin [setting HOLD_MARGIN_PS] \
+    -max_buffer_percent [setting MAX_BUFFER_PERCENT] -verbose
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+
+  # Wires of every net whose pins changed or moved go, so that the router
+  # connects them afresh
+  set new [net_signatures]
+  dict for {name pins} $new {
+    if {[dict exists $old $name] && [dict get $old $name] eq $pins} continue
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend changed $name
+  }
+  puts "eco: [llength $changed] nets to route again"
+
+  detailed_route \
+    -output_drc $reports/eco_drc.rpt \
+    -droute_end_iter $::env(DRT_END_ITERATION) \
+    -verbose 1
+
+  set violations 0
+  if {[file exists $reports/eco_drc.rpt]} {
+    set channel [open $reports/eco_drc.rpt]
+    while {[gets $channel line] >= 0} {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+      }
+    }
+    close $channel
+  }
+  if {$violations > 0 || ![design_is_routed -verbose]} {
+    write_db $build/eco_failed.odb
+    stage_fail "the eco's routing left $violations violations or open nets"
+  }
+
+  # Extraction drops the router's patches, so the database goes out first
+  write_db $build/eco.odb
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(FINAL_RCX_RULES)
+} else {
+  file copy -force $build/route.odb $build/eco.odb
+}
+
+report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} > $reports/eco_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded > $reports/eco_hold.rpt
+set lines [concat \
+  [lmap line $before {string cat "before the eco, " $line}] \
+  [slack_lines] \
+  [cell_lines] \
+  [list "nets routed again: [llength $changed]"]]
+write_summary $reports/eco.txt $lines
