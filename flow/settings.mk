@@ -47,8 +47,8 @@ SYNTH_BUFFER := BUFx2_ASAP7_75t_L A Y
 # Floorplan
 FLOORPLAN_UTILIZATION := 0.50
 # Core outline frozen with the RTL (width and height, um), from the
-# synthesized areas at 50% utilization and 4:1 of commit a606cf1
-FLOORPLAN_FROZEN_CORE := 379.296 95.040
+# synthesized areas at 50% utilization and 4:1 of the frozen RTL
+FLOORPLAN_FROZEN_CORE := 380.592 95.310
 FLOORPLAN_MIN_CORE_HEIGHT := 88.0
 FLOORPLAN_CORE_MARGIN := 2.16
 FLOORPLAN_HALO := 2.0
