@@ -104,3 +104,14 @@ scheme = "qualified"
 from = ["u_ahb_regs.u_config_handshake.held[*]_reg", "u_ahb_regs.u_status_handshake.held[*]_reg"]
 to = ["u_ahb_regs.u_config_handshake.dst_data[*]_reg", "u_ahb_regs.u_status_handshake.dst_data[*]_reg"]
 reason = "held words of the handshakes: the source loads a word only while no request is open, and the destination captures it when its synchronized request toggle differs from its acknowledge"
+
+# Ports that the register map leaves constant or unread (interface, Registers)
+[[allow]]
+what = "constant_output"
+names = ["hrdata[17]", "hrdata[18]", "hrdata[20]", "hrdata[21]", "hrdata[23]", "hrdata[26]", "hrdata[28]", "hrdata[29]", "hrdata[31]"]
+reason = "read-data bits that are zero in every register: ID (0x4B49_000L) has them at zero, and no other register has bits above 15"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "htrans[0] only tells SEQ from NONSEQ, which the registers treat alike; the write-data bits outside CONFIG's SHIFT (2:0) and LIFETIME (15:8) are ignored, as the register map states"
