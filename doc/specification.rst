@@ -529,19 +529,28 @@ Signals route on M1 to M7.
 Frozen outline
 --------------
 
-The outline is fixed at RTL freeze from the measured areas. Until then the
-floorplan stage derives it from the synthesized cell area. At L = 2 the
-synthesized cells take 9,204 um2 and the six SRAMs 8,730 um2, so 50%
-utilization asks for 35,867 um2. The core is 94.77 um tall (351 rows of
-0.27 um, enough for the 84 um SRAMs and their halos) and 378.86 um wide,
-which is 35,905 um2 at an aspect of 4.00. With a 2.16 um margin the die is
-383.18 x 99.09 um (CI run of commit ``8400c51``).
+The outline was fixed at RTL freeze from the measured areas of the frozen
+RTL. At L = 2 the synthesized cells take 9,406 um2 and the six SRAMs
+8,730 um2, so 50% utilization asks for 36,272 um2. The core is 95.31 um tall
+(353 rows of 0.27 um, enough for the 84 um SRAMs and their halos) and
+380.59 um wide, which is 36,274 um2 at an aspect of 3.99. With a 2.16 um
+margin the die is 384.91 x 99.63 um, or 38,349 um2 (run ``runC``, placement).
+The floorplan stage takes this core as given and fails if the regions or the
+SRAMs would no longer fit in it.
 
 ============== ========== ============================================
 region         width (um) cells at that run, and placed density
 ============== ========== ============================================
-control        7.9        325 um2, 14%
-ingress        87.6       456 um2 and the two ingress SRAMs, 39%
-register file  113.3      4,831 um2, 42%
-covariance     170.1      3,592 um2 and the four covariance SRAMs, 41%
+control        7.7        326 um2, 17%
+ingress        87.4       456 um2 and the two ingress SRAMs, 35%
+register file  115.2      4,941 um2, 43%
+covariance     170.3      3,684 um2 and the four covariance SRAMs, 40%
 ============== ========== ============================================
+
+RTL freeze
+----------
+
+The RTL is frozen from commit ``7b839c3``, which registers the SOLVED count at the
+egress port, splits the lane's conjugate signs and shifts the shrink in a
+stage of its own. From then on an RTL change needs a reason from a timing
+report, a review finding or a failing test, written in its commit message.
