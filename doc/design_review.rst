@@ -219,23 +219,27 @@ Status of the covering tests and runs
 ============================ ==========================================================
 finding                      result so far
 ============================ ==========================================================
-L1, S1, S2                   bench run ``errors`` passes (sign-off bench check, commit
-                             ``cd4e98b`` and later)
+L1, S1, S2                   bench runs ``errors`` and ``group_rules`` pass (sign-off
+                             bench check of commit ``7b839c3``); ``group_rules`` drops
+                             a malformed symbol 1 on each of the 46 groups in turn
 L2, L3, L4, S4               bench runs ``resets_traffic``, ``resets_alone`` and
                              ``resets_both`` pass; the edge unit bench sweeps each reset
                              over every cycle of a transfer and passes
 L5, O4, S5                   bench run ``workload`` passes bit-exact, ``group_cycles_max``
-                             388 with group 0 counted; the store's one-access assertion
-                             never fired
+                             414 with group 0 counted (commit ``7b839c3``); the store's
+                             one-access assertion never fired
 O1                           bench run ``paced`` passes: longest hold-off 184 cycles,
                              before the vector that follows group 45 (bound 240)
-B1, B3, B5, S3               ``flow/check_floorplan.py`` passes on run ``lead_l2``
-                             (orientations R0 and MY, grid offsets, halos, pin sides,
-                             register-file region at 49%); global route of that run has
-                             no overflow. The SRAM pins are not detail-routed yet.
-B2                           the power-grid stage's supply check passes on run
-                             ``lead_l2``; sign-off ``grid`` and ``macros`` have not run
-B4, O2                       recorded in the runs (L = 2: 78,821 cells synthesized,
-                             76,461 placed; L = 3: 97,725 synthesized)
+B1, B3, B5, S3               ``flow/check_floorplan.py`` passes on the placement of run
+                             ``runC`` (orientations R0 and MY, grid offsets, halos, pin
+                             sides, register-file region at 43%); its global route has
+                             no overflow, and its detailed route reaches the SRAM pins
+                             (see the run records)
+B2                           the power-grid stage's supply check passes on run ``runC``;
+                             sign-off ``macros`` passes on run ``flow``'s clock-tree
+                             database
+B4, O2                       recorded in the runs (L = 2: 80,498 cells synthesized at
+                             ``7b839c3``, 77,722 placed in run ``runC``; L = 3: 97,725
+                             synthesized at ``68be7fb``)
 O3                           as B3
 ============================ ==========================================================
