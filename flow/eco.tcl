@@ -47,13 +47,23 @@ proc net_signatures {} {
 }
 
 set changed {}
-if {$setup < 0 || $hold < 0} {
+if {![setting ENABLE]} {
+  puts "eco: off (ECO_ENABLE = 0), the routed database is passed on unchanged"
+  file copy -force $build/route.odb $build/eco.odb
+} elseif {$setup < 0 || $hold < 0} {
   set old [net_signatures]
-  # The repairs see the global routes' estimate, the extracted slack decides
+  # The repairs work on the extracted parasitics. The global routes'
+  # estimate read -80 ps where extraction read -34 ps (run runC), on other
+  # endpoints, so repairs against it went to the wrong paths.
   global_route -start_incremental
-  estimate_parasitics -global_routing
+  # Nets that the repairs touch are estimated from placement (their global
+  # routes are no longer whole), and the rest keep their extracted parasitics
+  est::set_parasitics_src placement
   if {$setup < 0} {
-    repair_timing -setup -setup_margin [setting SETUP_MARGIN_PS] -repair_tns 100 \
+    # Rebuffering reads the global routes of the nets it rebuilds, which the
+    # routed database no longer holds whole (RSZ-0074), so setup is repaired
+    # by sizing, threshold swaps, pin swaps and cloning
+    repair_timing -setup -skip_buffering -setup_margin [setting SETUP_MARGIN_PS] -repair_tns 100 \
       -max_buffer_percent [setting MAX_BUFFER_PERCENT] -verbose
   }
   repair_timing -hold -hold_margin [setting HOLD_MARGIN_PS] \

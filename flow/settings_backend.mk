@@ -30,6 +30,10 @@ GRT_WNS_LIMIT_PS := -100
 DRT_END_ITERATION := 64
 
 # Timing ECO on the routed database
+# Off: repair_timing on the routed database of run runC stopped with RSZ-0074
+# (a rebuilt net's global route reaches only one pin), with and without
+# rebuffering, so the stage passes the routed database on unchanged.
+ECO_ENABLE := 0
 ECO_SETUP_MARGIN_PS := 5
 ECO_HOLD_MARGIN_PS := 5
 ECO_MAX_BUFFER_PERCENT := 5
