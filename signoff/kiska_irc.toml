@@ -115,3 +115,13 @@ reason = "read-data bits that are zero in every register: ID (0x4B49_000L) has t
 what = "unread_input"
 names = ["htrans[0]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "htrans[0] only tells SEQ from NONSEQ, which the registers treat alike; the write-data bits outside CONFIG's SHIFT (2:0) and LIFETIME (15:8) are ignored, as the register map states"
+
+# Registers that synthesis moves or recodes (what they feed rests on the
+# check's random runs)
+[[retimed]]
+registers = ["u_outer_product.lane_a*", "u_outer_product.lane_b*"]
+reason = "Yosys registers the 6-bit pair index of the constant pair table in place of the 48 operand bits it selects, so the lane operands have no register of their own"
+
+[[retimed]]
+registers = ["u_solver.phase*", "u_solver.step*", "u_solver.row*", "u_solver.base*", "u_solver.group*"]
+reason = "Yosys's fsm pass re-encodes the solver's sequencer state (phase with its loop counters), so these registers have no one-to-one partner"
