@@ -58,3 +58,23 @@ set_input_delay {*}$ahb -max 2000 $ahb_inputs
 set_input_delay {*}$ahb -min 0 $ahb_inputs
 set_output_delay {*}$ahb -max 2000 $ahb_outputs
 set_output_delay {*}$ahb -min 0 $ahb_outputs
+
+# Functional crossings between the two tester clocks
+# In shift every flop takes its scan input, so the D inputs of the
+# synchronizers' first stages and of the handshakes' held-word captures are
+# not captured here; their bounds are those of the func mode. The hold checks
+# of the scan paths between the clocks, through the lockup latch, remain.
+set crossing_captures [get_pins {
+  u_ahb_regs/u_ahb_reset_sync/u_sync/meta_reg/D
+  u_ahb_regs/u_core_reset_sync/u_sync/meta_reg/D
+  u_ahb_regs/u_config_handshake/u_request_sync/meta_reg/D
+  u_ahb_regs/u_config_handshake/u_acknowledge_sync/meta_reg/D
+  u_ahb_regs/u_status_handshake/u_request_sync/meta_reg/D
+  u_ahb_regs/u_status_handshake/u_acknowledge_sync/meta_reg/D
+  u_ahb_regs/u_config_handshake/dst_data[*]_reg/D
+  u_ahb_regs/u_status_handshake/dst_data[*]_reg/D
+}]
+# No hold check on the functional crossing captures in shift (see above)
+set_false_path -hold -from [get_clocks hclk] -to $crossing_captures
+# No hold check on the functional crossing captures in shift (see above)
+set_false_path -hold -from [get_clocks clk] -to $crossing_captures
