@@ -20,6 +20,16 @@ lead_l2     fce1936    placement  -65.2        see record    --     --       -- 
 lead_l2     fce1936    clock tree -38.8        -0.99         +8.8   --       --    87,015 cells      2026-12-23_cts_grt_trial.rst
 lead_l2     fce1936    global rt. -47.0        -0.54         +10.0  0        --    88,233 cells      2026-12-23_cts_grt_trial.rst
 ci_clone    8400c51    placement  -139.8       -30.18        --     --       --    52.0% of core     2026-12-23_clean_placement.rst
+runA        6e1f0e1    placement  -139.7       -30.17        --     --       --    76,790 cells      2026-12-23_scan_enable_tree.rst
+runA        6e1f0e1    clock tree -73.4        -0.72         +15.8  --       --    85,926 cells      2026-12-23_scan_enable_tree.rst
+flow        a606cf1    placement  -63.5        -5.80         --     --       --    51.8% of core     2026-12-23_pipelined_rtl.rst
+flow        a606cf1    clock tree -47.5        -0.14         +16.2  --       --    88,344 cells      2026-12-23_pipelined_rtl.rst
+flow        a606cf1    global rt. -57.4        -1.08         -0.5   0        --    90,002 cells      2026-12-23_pipelined_rtl.rst (route stopped)
+runC        7b839c3    placement  -78.6        -2.06         --     --       --    51.6% of core     2026-12-23_pipelined_rtl.rst
+runC        7b839c3    clock tree +3.6         0             +12.0  --       --    86,952 cells      2026-12-23_pipelined_rtl.rst
+runC        7b839c3    global rt. -80.0        -0.39         +15.1  0        --    88,043 cells      2026-12-23_pipelined_rtl.rst
+runC        7b839c3    routed     -34.4        -0.85         -9.1   0        0     88,043 cells      2026-12-23_route_signoff.rst
+whole_c     7b839c3+   sign-off   -34.4        -0.85         -9.1   --       181   38,349 um2 die    2026-12-23_route_signoff.rst
 =========== ========== ========== ============ ============= ====== ======== ===== ================= =========================================
 
 The die of run ``lead_l2`` is 382.8 x 99.1 um (core 378.4 x 94.8 um, 35,864 um2)
