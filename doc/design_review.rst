@@ -233,11 +233,12 @@ O1                           bench run ``paced`` passes: longest hold-off 184 cy
 B1, B3, B5, S3               ``flow/check_floorplan.py`` passes on the placement of run
                              ``runC`` (orientations R0 and MY, grid offsets, halos, pin
                              sides, register-file region at 43%); its global route has
-                             no overflow, and its detailed route reaches the SRAM pins
-                             (see the run records)
+                             no overflow, and its detailed route reaches every SRAM pin
+                             with 0 violations; sign-off ``routing`` passes (run
+                             ``whole_c``)
 B2                           the power-grid stage's supply check passes on run ``runC``;
-                             sign-off ``macros`` passes on run ``flow``'s clock-tree
-                             database
+                             sign-off ``macros``, ``grid`` and ``ir`` (2.88%) pass on it
+                             (run ``whole_c``)
 B4, O2                       recorded in the runs (L = 2: 80,498 cells synthesized at
                              ``7b839c3``, 77,722 placed in run ``runC``; L = 3: 97,725
                              synthesized at ``68be7fb``)
