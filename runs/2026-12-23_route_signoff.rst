@@ -92,3 +92,31 @@ failed on the final netlist because ``scan_out`` is unknown after reset (the
 chains end on flops without a reset), and the register-file report failed:
 its 2,145.5 um2 (19,310 cells, 44 clock gates) read at -6.5 to -32.5 ps per
 read port at SS.
+
+Clock report (``scripts/signoff/clock_report.py`` on ``runC``'s final database)::
+
+    clock corner registers min (ps) max (ps) mean (ps) skew (ps)
+    ===== ====== ========= ======== ======== ========= =========
+    clk   SS     7725      347.4    444.1    377.4     96.7
+    clk   TT     7725      258.9    353.8    288.6     94.9
+    clk   FF     7725      210.0    304.4    238.9     94.4
+    hclk  SS     89        78.7     83.5     81.2      4.8
+    hclk  TT     89        55.8     60.8     58.5      5.0
+    hclk  FF     89        43.4     48.8     46.3      5.4
+    ===== ====== ========= ======== ======== ========= =========
+    clock_report: written to /work/main/build/scripts/clock_report.rst
+
+Register-file report (``scripts/signoff/register_file_report.py``, SS, extracted)::
+
+    ==== ======================= ==================== ========== =========== =========================================================================
+    port use                     address register     slack (ps) from Q (ps) worst path
+    ==== ======================= ==================== ========== =========== =========================================================================
+    0    lane 0 operand a        operation.a_address  -20.1      738.4       u_solver/operation[27]_reg to u_solver/g_lane[0].u_lane/operand_a[2]_reg
+    1    lane 0 operand b        operation.b_address  -26.0      730.3       u_solver/operation[13]_reg to u_solver/g_lane[0].u_lane/operand_b[14]_reg
+    2    lane 1 operand a        operation.a_address  -20.7      781.0       u_solver/operation[63]_reg to u_solver/g_lane[1].u_lane/operand_a[4]_reg
+    3    lane 1 operand b        operation.b_address  -6.5       756.4       u_solver/operation[51]_reg to u_solver/g_lane[1].u_lane/operand_b[17]_reg
+    4    reciprocal unit (pivot) pivot_address        -6.9       698.3       u_solver/pivot_address[3]_reg to u_solver/u_reciprocal/saturate_reg
+    5    drain                   drain_entry          -32.5      747.5       u_solver/drain_entry[2]_reg to u_solver/beat_data[0]_reg
+    r0   lane 0 reciprocal       operation.reciprocal 140.8      570.3       u_solver/operation[9]_reg to u_solver/g_lane[0].u_lane/operand_b[9]_reg
+    r1   lane 1 reciprocal       operation.reciprocal 159.5      553.2       u_solver/operation[47]_reg to u_solver/g_lane[1].u_lane/operand_b[9]_reg
+    ==== ======================= ==================== ========== =========== =========================================================================
