@@ -84,6 +84,14 @@ In shift every flop takes its scan input, so the shift constraints now take
 those captures' hold checks off by name, and leave the scan paths between
 the clocks (through the lockup latch) checked.
 
+A second whole run (``whole_c2``, ``--record``) with ``signoff/pending`` in
+place and the new shift constraints ended::
+
+    SIGNOFF OPEN kiska_irc (not signed off): 23 passed; open: rtl, drc, slack, clocks, electrical
+
+Shift hold now misses only on the ``res_tuser[4]`` port path (-9.1 ps at FF),
+as func does. Every other figure is as in ``whole_c``.
+
 The project's own scripts on the same database (``make -f
 scripts/signoff/signoff.mk BUILD=build/runC all``): the scan shift passed
 through all 16 chains (1,010 cycles), the SLVT share is 0% at every stage

@@ -29,7 +29,8 @@ runC        7b839c3    placement  -78.6        -2.06         --     --       -- 
 runC        7b839c3    clock tree +3.6         0             +12.0  --       --    86,952 cells      2026-12-23_pipelined_rtl.rst
 runC        7b839c3    global rt. -80.0        -0.39         +15.1  0        --    88,043 cells      2026-12-23_pipelined_rtl.rst
 runC        7b839c3    routed     -34.4        -0.85         -9.1   0        0     88,043 cells      2026-12-23_route_signoff.rst
-whole_c     7b839c3+   sign-off   -34.4        -0.85         -9.1   --       181   38,349 um2 die    2026-12-23_route_signoff.rst
+whole_c     7b839c3+   sign-off   -34.4        -0.85         -252.6 --       181   38,349 um2 die    2026-12-23_route_signoff.rst (FAIL)
+whole_c2    7b839c3+   sign-off   -34.4        -0.85         -9.1   --       181   38,349 um2 die    2026-12-23_route_signoff.rst (OPEN)
 =========== ========== ========== ============ ============= ====== ======== ===== ================= =========================================
 
 The die of run ``lead_l2`` is 382.8 x 99.1 um (core 378.4 x 94.8 um, 35,864 um2)

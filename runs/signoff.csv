@@ -5,9 +5,9 @@ kiska_irc,bench_lanes,2
 kiska_irc,cell_area_um2,10764.6
 kiska_irc,core_area_um2,36274.2
 kiska_irc,die_area_um2,38348.8
-kiska_irc,excepted_endpoints,102
-kiska_irc,exceptions,7
-kiska_irc,hold_slack_ns,-0.252577
+kiska_irc,excepted_endpoints,194
+kiska_irc,exceptions,9
+kiska_irc,hold_slack_ns,-0.00909
 kiska_irc,lane_cycles_per_vector,36
 kiska_irc,max_delays_ns,0.889
 kiska_irc,period_ns,0.889

@@ -14,7 +14,7 @@ The RTL is frozen (commit `7b839c3`, see the specification's RTL freeze
 section) and the outline is fixed at a core of 380.592 x 95.310 um and a die of
 384.912 x 99.630 um (38,349 um2). The design has been taken through the whole
 flow to a routed database and a GDS, and the whole sign-off run has executed
-every check. It is not signed off: the whole run (`whole_c`) ended SIGNOFF FAIL with 23 checks passing and rtl, drc, slack, clocks and electrical failing, before the pending list existed. Every open item stands in
+every check. It is not signed off: the last whole run (`whole_c2`, after the shift-constraint change) ends `SIGNOFF OPEN kiska_irc (not signed off): 23 passed; open: rtl, drc, slack, clocks, electrical`; the first (`whole_c`) ended SIGNOFF FAIL with the same five failing, before the pending list existed. Every open item stands in
 `signoff/pending` with its figure and cause, and is listed below. Every figure
 names the run and commit that made it; runs are recorded in `runs/`. The
 sign-off runs read the folder `runC_noeco`, whose final database is
@@ -31,7 +31,7 @@ byte-identical to that of run `runC` with the ECO stage off.
 | lanes L | 2 or 3, nearest 50,000 placed cells | L = 2: 80,498 cells synthesized, 77,722 placed, 88,043 routed; L = 3: 97,725 synthesized | `runC` (7b839c3), `trial_l3` (68be7fb) |
 | setup at SS, func | slack >= 0 | -34.4 ps, 71 endpoints, TNS -0.85 ns (TT +155.2, FF +216.6) | `whole_c` on `runC` |
 | hold, func | slack >= 0 | SS -8.1 ps, TT -6.6 ps, FF -9.1 ps (one port path) | same |
-| setup and hold, shift | slack >= 0 | setup +2,341 ps; hold -252.6 ps on 15 functional crossing captures, before their hold checks were taken off in shift (see below) | same |
+| setup and hold, shift | slack >= 0 | setup +2,341 ps; hold -9.1 ps at FF on the same port path (`whole_c2`); -252.6 ps on 15 functional crossing captures before their hold checks were taken off in shift (`whole_c`) | `whole_c`, `whole_c2` |
 | clocks | clock-pin slew at most 60 ps at TT | 92.3 ps on 14 flops; `clk` latency 377 ps, skew 96.7 ps, port skew 37.2 ps at SS | same |
 | SLVT share | at most 25% of cells | 0% at synthesis, placement and routing | `make -f scripts/signoff/signoff.mk` on `runC` |
 | utilization | 50% at the start | 50.4% at the floorplan, 51.6% placed; core 380.592 x 95.310 um, die 384.912 x 99.630 um (38,349 um2) | `runC` |
