@@ -146,14 +146,21 @@ module kiska_covariance_store #(
     assign sram_we[sram] = merge_write[sram];
     assign sram_address[sram] = load_valid ? load_address : merge_address[sram];
 
+    // Read capture. A symbol-0 merge issues no read, and its capture cycle
+    // clears the word instead, so that the add needs no symbol select: the
+    // symbol register's fan-out to 512 adder inputs was the longest placed
+    // and routed path (run runC).
     always_ff @(posedge clk) begin
-      if (read_issued[sram]) begin
+      if (merge_wait[sram] && !merge_symbol) begin
+        read_word[sram] <= 128'd0;
+      end
+      else if (read_issued[sram]) begin
         read_word[sram] <= sram_rdata[sram];
       end
     end
 
-    // Add, with nothing added for symbol 0
-    assign old_word = merge_symbol ? read_word[sram] : 128'd0;
+    // Add, with nothing added for symbol 0 (a cleared read word)
+    assign old_word = read_word[sram];
 
     always_ff @(posedge clk) begin
       if (merge_add[sram]) begin
