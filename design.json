@@ -16,6 +16,7 @@
     "rtl/kiska_lane.sv",
     "rtl/kiska_register_file.sv",
     "rtl/kiska_reciprocal.sv",
+    "rtl/kiska_round_increment.sv",
     "rtl/kiska_shrink.sv",
     "rtl/kiska_solver.sv",
     "rtl/kiska_irc.sv"

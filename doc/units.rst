@@ -20,7 +20,8 @@ Hierarchy
      u_outer_product kiska_outer_product
      u_store         kiska_covariance_store (kiska_sram_256x128 x4: u_covariance_sram0..3)
      u_solver        kiska_solver (kiska_lane xL, kiska_register_file, kiska_reciprocal,
-                                   kiska_shrink, kiska_clock_gate per register-file entry)
+                                   kiska_shrink (kiska_round_increment x2),
+                                   kiska_clock_gate per register-file entry)
      u_egress        kiska_egress
 
 The macro instance inside each SRAM wrapper is ``u_macro``.
@@ -37,6 +38,12 @@ views of the macros are in ``sim/``.
 
 ``kiska_clock_gate``: ``clk``, ``enable``, ``test_enable``, ``gclk``, around
 ``ICGx1_ASAP7_75t_R`` (``CLK``, ``ENA``, ``SE``, ``GCLK``).
+
+``kiska_round_increment``: ``halved`` (34 bits) in, ``rounded`` (33 bits) out,
+the shrink's round-half-up step ``halved[33:1] + halved[0]``. It stands in a
+module of its own because synthesis maps each module for that module's longest
+path. Inside the shrink, the increment's carry came out as a chain of 16 OR
+gates, 101 ps short after placement (run ``runD``).
 
 ``kiska_sync #(WIDTH)``: ``clk``, ``d``, ``q``. Two flip-flops, no reset.
 

@@ -46,7 +46,12 @@ module kiska_covariance_store #(
   assign store_busy = |stage_valid;
   assign job_done = stage_valid[5] && stage_last[5];
 
-  // Request register, midway between the lanes and the SRAMs
+  // Request register, midway between the lanes and the SRAMs. With two lanes
+  // a round starts on an even entry, so bit 0 is cleared here: kept as a
+  // register that only the first round clears, it was the one register whose
+  // next state the netlist check could not prove.
+  localparam logic [5:0] ENTRY_MASK = (LANES == 2) ? 6'b111110 : 6'b111111;
+
   logic             request_symbol;
   logic [7:0]       request_base;
   logic [5:0]       request_entry;
@@ -56,7 +61,7 @@ module kiska_covariance_store #(
     if (write_valid) begin
       request_symbol <= write_symbol;
       request_base <= {write_number, 2'b00} + {2'b00, write_number};
-      request_entry <= write_entry;
+      request_entry <= write_entry & ENTRY_MASK;
       request_sums <= 256'(write_data);
     end
   end

@@ -458,6 +458,19 @@ module kiska_shrink (
   end
 
   // Round
+  logic [32:0] incremented_real;
+  logic [32:0] incremented_imaginary;
+
+  kiska_round_increment u_round_real (
+    .halved  (halved_real),
+    .rounded (incremented_real)
+  );
+
+  kiska_round_increment u_round_imaginary (
+    .halved  (halved_imaginary),
+    .rounded (incremented_imaginary)
+  );
+
   logic        saturate_valid;
   logic [5:0]  saturate_address;
   logic [32:0] rounded_real;
@@ -475,8 +488,8 @@ module kiska_shrink (
   always_ff @(posedge clk) begin
     if (round_valid) begin
       saturate_address <= round_address;
-      rounded_real <= halved_real[33:1] + {32'd0, halved_real[0]};
-      rounded_imaginary <= halved_imaginary[33:1] + {32'd0, halved_imaginary[0]};
+      rounded_real <= incremented_real;
+      rounded_imaginary <= incremented_imaginary;
     end
   end
 
