@@ -517,8 +517,12 @@ west edge.
 Power grid
 ----------
 
-The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that
-carry power alone, with M7 crossed only by the via stacks. Every SRAM keeps
+The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps of
+0.16 um over the M5 straps, and M8 and M9 straps at 21.6 um that carry power
+alone. Every M5 and M7 strap meets each M6 strap it crosses with vias, and M7
+meets M8. No via stack runs from M5 to M8: the M6 and M7 pads of such stacks
+took the M8 strap's height and broke the kit's M6 width and V7 enclosure
+rules (run ``runC``). Every SRAM keeps
 its M4 supply bars horizontal, so M5 straps cross them. The block is fed at
 its M9 straps. The IR analysis uses 2.5 mW per active ingress SRAM and 4 mW
 per active covariance SRAM, and the static drop must stay within 3% per

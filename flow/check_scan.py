@@ -15,6 +15,7 @@ LOCKUP_LATCH = re.compile(r"^DLLx\d_ASAP7_75t_(R|L|SL)$")
 CLOCK_GATE = re.compile(r"^ICGx")
 BUFFER = re.compile(r"^(BUFx|HB\dxp)")
 INVERTER = re.compile(r"^(INVx|CKINVDCx)")
+AND_GATE = re.compile(r"^AND2x\d_ASAP7_75t_(R|L|SL)$")
 SYNCHRONIZER_NAME = re.compile(r"(^|[._/])meta($|[\[$_.])")
 
 parser = argparse.ArgumentParser(prog="check_scan")
@@ -100,7 +101,18 @@ def domain(inst):
     return port
 
 
-# Scan inputs, lockup latches and scan-out ports fed by a net, through buffers and inverters
+# A two-input AND passes the chain where its other input is scan_en, true
+# (the gate in front of each scan_out port)
+def scan_enabled(inst, pin):
+    others = [term for term in inst.getITerms() if term.isInputSignal() and term.getMTerm().getName() != pin]
+    if len(others) != 1 or others[0].getNet() is None:
+        return False
+    port, inversions = back_to_port(others[0].getNet(), False)
+    return port == arguments.scan_enable and inversions % 2 == 0
+
+
+# Scan inputs, lockup latches and scan-out ports fed by a net, through buffers,
+# inverters and scan-enabled AND gates
 def scan_sinks(net):
     sinks = []
     stack = [(net, 0)]
@@ -124,6 +136,8 @@ def scan_sinks(net):
             elif LOCKUP_LATCH.match(master) and pin == "D":
                 sinks.append(("latch", inst, inversions))
             elif BUFFER.match(master):
+                stack.append((output(inst).getNet(), inversions))
+            elif AND_GATE.match(master) and scan_enabled(inst, pin):
                 stack.append((output(inst).getNet(), inversions))
             elif INVERTER.match(master):
                 stack.append((output(inst).getNet(), inversions + 1))

@@ -60,10 +60,12 @@ if {![setting ENABLE]} {
   # routes are no longer whole), and the rest keep their extracted parasitics
   est::set_parasitics_src placement
   if {$setup < 0} {
-    # Rebuffering reads the global routes of the nets it rebuilds, which the
-    # routed database no longer holds whole (RSZ-0074), so setup is repaired
-    # by sizing, threshold swaps, pin swaps and cloning
-    repair_timing -setup -skip_buffering -setup_margin [setting SETUP_MARGIN_PS] -repair_tns 100 \
+    # Rebuffering, buffer removal and cloning rebuild nets from their global
+    # routes, which the routed database no longer holds whole: cloning stopped
+    # with RSZ-0074 on run runC. Setup is repaired by sizing, threshold swaps
+    # and pin swaps, which keep every net's pins.
+    repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+      -setup_margin [setting SETUP_MARGIN_PS] -repair_tns 100 \
       -max_buffer_percent [setting MAX_BUFFER_PERCENT] -verbose
   }
   repair_timing -hold -hold_margin [setting HOLD_MARGIN_PS] \

@@ -77,7 +77,10 @@ if {$antennas > 0} {
 # Electrical and timing repair against the routes, at both corners
 estimate_parasitics -global_routing
 set before [slack_lines]
-repair_design
+# Slew and capacitance are repaired to within a margin of their limits: the
+# extracted routes of run runC put 67 register-file pins over the 320 ps
+# limit that the global routes had met.
+repair_design -slew_margin [setting SLEW_MARGIN] -cap_margin [setting CAP_MARGIN]
 global_route -start_incremental
 detailed_placement
 route_or_stop repair_design -end_incremental
@@ -91,6 +94,16 @@ repair_timing -hold -hold_margin [setting HOLD_MARGIN_PS] \
 global_route -start_incremental
 detailed_placement
 route_or_stop repair_timing -end_incremental
+
+# Setup once more against the new routes: hold buffers, legalization and the
+# rerouted nets took run runC from -9.6 ps after setup repair to -80.0 ps
+estimate_parasitics -global_routing
+if {[setting REPAIR_SETUP] && [sta::worst_slack -max -scene slow] < 0} {
+  repair_timing -setup -setup_margin [setting SETUP_MARGIN_PS] -repair_tns 100 -verbose
+  global_route -start_incremental
+  detailed_placement
+  route_or_stop setup_again -end_incremental
+}
 check_placement -verbose
 
 estimate_parasitics -global_routing

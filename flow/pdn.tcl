@@ -23,8 +23,12 @@ add_pdn_stripe -grid core -layer M5 -width [setting M5_WIDTH] -spacing [setting 
 add_pdn_stripe -grid core -layer M6 -width [setting M6_WIDTH] -spacing [setting M6_SPACING] \
   -pitch [setting M6_PITCH] -offset [setting M6_OFFSET]
 
-# M8 straps lie in the gaps between the M6 pairs, so that the stacked vias
-# from M5 pass M6 and M7 as small pads and M7 stays free for signals
+# M7 straps lie over the M5 straps, so that every M5 and M7 crossing of an M6
+# strap carries vias. M5 once went to M8 in stacked vias, whose M6 and M7 pads
+# (the M5 strap's width by the M8 strap's) broke M6.W.2 (M6 at most 640 nm
+# tall) and V7.M7.EN.1 (run runC).
+add_pdn_stripe -grid core -layer M7 -width [setting M7_WIDTH] -spacing [setting M7_SPACING] \
+  -pitch [setting M7_PITCH] -offset [setting M7_OFFSET]
 add_pdn_stripe -grid core -layer M8 -width [setting M8_WIDTH] -spacing [setting M8_SPACING] \
   -pitch [setting M8_PITCH] -offset [setting M8_OFFSET]
 add_pdn_stripe -grid core -layer M9 -width [setting M9_WIDTH] -spacing [setting M9_SPACING] \
@@ -35,7 +39,8 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The default cut arrays break the deck's via spacing above M5
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [setting STACK_CUT_PITCH]
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [setting UPPER_CUT_PITCH]
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch [setting UPPER_CUT_PITCH]
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [setting M8_M9_CUT_PITCH]
 
 # SRAMs: their M4 supply bars run east to west in R0 and MY, under the M5 straps

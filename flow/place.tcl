@@ -68,6 +68,40 @@ if {[llength $problems]} {
 source $::env(FLOW_DIR)/scan_enable_tree.tcl
 scan_enable_tree scan_en [setting SCAN_ENABLE_TREE]
 
+# Input buffers: each data input that meets logic gets one buffer beside its
+# pin, so that the driver outside sees one known load and the wire into the
+# block is driven from inside. Twenty AHB inputs met logic directly (run
+# runC). Clocks get the tree and scan_en the tree above.
+proc input_port_buffers {cell skip} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set inset [dbu 1.0]
+  set added 0
+  foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $skip} continue
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} continue
+    # Inputs that meet only registers or one buffer keep their pins
+    set logic 0
+    foreach iterm $iterms {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isSequential] && !([llength $iterms] == 1 && [string match BUF* [$master getName]])} {
+        set logic 1
+      }
+    }
+    if {!$logic} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    insert_buffer -buffer_cell $cell -net [$net getName] -location [list [um $x] [um $y]] \
+      -buffer_name input_buffer_$added -net_name input_buffer_net_$added
+    incr added
+  }
+  puts "input buffers: $added inserted"
+}
+input_port_buffers [setting INPUT_BUFFER] [setting INPUT_BUFFER_SKIP]
+
 # Electrical repair and legalization
 estimate_parasitics -placement
 set started [clock seconds]
@@ -76,6 +110,17 @@ puts "repair_design: [expr {[clock seconds] - $started}] s"
 set started [clock seconds]
 detailed_placement
 puts "detailed placement: [expr {[clock seconds] - $started}] s"
+
+# Setup repair before the tree, with ideal clocks: long nets of high fan-out
+# (the store's symbol select, the register file's read selects) came out of
+# electrical repair as slow buffer chains, 78.6 ps short (run runC). The
+# margin leaves room for the tree's skew and the routes.
+estimate_parasitics -placement
+set started [clock seconds]
+repair_timing -setup -setup_margin [setting SETUP_MARGIN_PS] -repair_tns 100 \
+  -max_buffer_percent [setting MAX_BUFFER_PERCENT] -verbose
+puts "repair_timing: [expr {[clock seconds] - $started}] s"
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -78,6 +78,10 @@ PDN_M6_WIDTH := 0.288
 PDN_M6_SPACING := 0.096
 PDN_M6_PITCH := 5.4
 PDN_M6_OFFSET := 0.513
+PDN_M7_WIDTH := 0.16
+PDN_M7_SPACING := 0.096
+PDN_M7_PITCH := 5.4
+PDN_M7_OFFSET := 0.300
 PDN_M8_WIDTH := 1.6
 PDN_M8_SPACING := 3.8
 PDN_M8_PITCH := 21.6
@@ -86,7 +90,7 @@ PDN_M9_WIDTH := 1.6
 PDN_M9_SPACING := 9.2
 PDN_M9_PITCH := 21.6
 PDN_M9_OFFSET := 4.0
-PDN_STACK_CUT_PITCH := 0.078 0.078
+PDN_UPPER_CUT_PITCH := 0.078 0.078
 PDN_M8_M9_CUT_PITCH := 0.114 0.114
 PDN_M8_RESISTANCE := 8.4e-3
 PDN_M9_RESISTANCE := 8.9e-3
@@ -96,6 +100,12 @@ PLACE_DENSITY := 0.60
 PLACE_PADDING_REGISTER_FILE := 1
 PLACE_SLVT := 0
 PLACE_CLOCK_WIRE_LAYER := M5
+# Input buffer of every data input, and the inputs that take none (clocks, scan_en)
+PLACE_INPUT_BUFFER := BUFx2_ASAP7_75t_R
+PLACE_INPUT_BUFFER_SKIP := clk hclk scan_en
+# Setup repair before the tree: margin (ps) and the share of cells that it may add as buffers
+PLACE_SETUP_MARGIN_PS := 20
+PLACE_MAX_BUFFER_PERCENT := 10
 # Scan enable tree, leaves first: buffer, tile width and height (um), loads
 PLACE_SCAN_ENABLE_TREE := BUFx4f_ASAP7_75t_R 12 12 24 BUFx8_ASAP7_75t_R 48 48 16 BUFx12f_ASAP7_75t_R 200 100 16
 

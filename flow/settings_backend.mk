@@ -3,8 +3,10 @@
 # Clock tree
 CTS_BUFFERS := BUFx12f_ASAP7_75t_L
 CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
-CTS_CLUSTER_SIZE :=
-CTS_CLUSTER_DIAMETER :=
+# Leaf clusters: at most 20 sinks within 25 um. With the tool's defaults a
+# leaf of run runC drove 16 store flops at 92 ps of slew at TT (limit 60).
+CTS_CLUSTER_SIZE := 20
+CTS_CLUSTER_DIAMETER := 25
 CTS_BALANCE_LEVELS := 0
 CTS_NDR := root_only
 CTS_REPAIR_SETUP := 1
@@ -25,17 +27,21 @@ GRT_SETUP_MARGIN_PS := 10
 GRT_HOLD_MARGIN_PS := 20
 GRT_MAX_BUFFER_PERCENT := 30
 GRT_WNS_LIMIT_PS := -100
+# Slew and capacitance repair margins, percent of the limits
+GRT_SLEW_MARGIN := 20
+GRT_CAP_MARGIN := 10
 
 # Detailed routing
 DRT_END_ITERATION := 64
 
-# Timing ECO on the routed database
-# Off: repair_timing on the routed database of run runC stopped with RSZ-0074
-# (a rebuilt net's global route reaches only one pin), with and without
-# rebuffering, so the stage passes the routed database on unchanged.
-ECO_ENABLE := 0
-ECO_SETUP_MARGIN_PS := 5
-ECO_HOLD_MARGIN_PS := 5
+# Timing ECO on the routed database: sizing, threshold and pin swaps for
+# setup, buffers for hold, then the touched nets routed again. On run runC's
+# routed database (run ecoC) it took setup at SS from -34.4 to +5.4 ps and
+# hold at FF from -5.0 to +8.1 ps, with 409 nets rerouted to 0 violations.
+# Margins of 10 ps cover the 4 ps by which sign-off read that hold worse.
+ECO_ENABLE := 1
+ECO_SETUP_MARGIN_PS := 10
+ECO_HOLD_MARGIN_PS := 10
 ECO_MAX_BUFFER_PERCENT := 5
 
 # Fill, extraction and views

@@ -17,6 +17,7 @@ from scan_netlist import (PLAIN_FLOP, SCAN_FLOP, SYNCHRONIZER_NAME, center, conn
 
 TOOL = "scan_stitch"
 LOCKUP_PREFIX = "scan_lockup_"
+OUT_GATE_PREFIX = "scan_out_gate_"
 
 parser = argparse.ArgumentParser(prog=TOOL)
 parser.add_argument("input")
@@ -27,6 +28,9 @@ parser.add_argument("--scan-in", default="scan_in")
 parser.add_argument("--scan-out", default="scan_out")
 parser.add_argument("--clocks", nargs="+", default=["clk", "hclk"])
 parser.add_argument("--lockup", default="DLLx1")
+parser.add_argument("--scan-enable", default="scan_en")
+parser.add_argument("--out-gate", default="AND2x2_ASAP7_75t_R",
+                    help="AND gate between each chain's end and its scan_out port, enabled by scan_en")
 parser.add_argument("--first-stage", action="append", default=[],
                     help="instance name pattern of further synchronizer first stages")
 arguments = parser.parse_args()
@@ -36,8 +40,8 @@ micron = block.getDbUnitsPerMicron()
 
 # Earlier stitch, if any
 for inst in list(block.getInsts()):
-    if inst.getName().startswith(LOCKUP_PREFIX):
-        net = inst.findITerm("Q").getNet()
+    if inst.getName().startswith(LOCKUP_PREFIX) or inst.getName().startswith(OUT_GATE_PREFIX):
+        net = inst.findITerm("Q" if inst.getName().startswith(LOCKUP_PREFIX) else "Y").getNet()
         odb.dbInst_destroy(inst)
         if net is not None:
             odb.dbNet_destroy(net)
@@ -249,6 +253,13 @@ if pins_placed:
             assembled[k] = [move_off_end(list(reversed(part))) for part in reversed(parts)]
 
 # Connect
+out_gate_master = db.findMaster(arguments.out_gate)
+if out_gate_master is None:
+    fail(TOOL, f"no scan_out gate master {arguments.out_gate}")
+scan_enable_port = find_port(block, arguments.scan_enable)
+if scan_enable_port is None or scan_enable_port.getNet() is None:
+    fail(TOOL, f"no connected port {arguments.scan_enable}")
+scan_enable_net = scan_enable_port.getNet()
 records = []
 lockups = 0
 wire = 0.0
@@ -298,11 +309,21 @@ for k, parts in enumerate(assembled):
             previous_point = position[name]
             previous_flop = name
             elements.append(name)
+    # The chain's end reaches scan_out through an AND with scan_en, so that
+    # in functional mode scan_out stays low, as the RTL ties it, instead of
+    # following a flop that has no reset
+    gate = odb.dbInst_create(block, out_gate_master, f"{OUT_GATE_PREFIX}{k}")
+    gate.findITerm("A").connect(previous_net)
+    gate.findITerm("B").connect(scan_enable_net)
+    gate_net = odb.dbNet_create(block, f"{OUT_GATE_PREFIX}{k}_y")
+    gate.findITerm("Y").connect(gate_net)
+    gate.setLocation(*by_name[previous_flop].getLocation())
+    gate.setPlacementStatus("PLACED")
     old = scan_out[k].getNet()
     if old is not None:
         scan_out[k].disconnect()
         remove_dead_driver(old)
-    scan_out[k].connect(previous_net)
+    scan_out[k].connect(gate_net)
     if pin_location(scan_out[k]) is not None:
         chain_wire += distance(previous_point, pin_location(scan_out[k]))
     wire += chain_wire
