@@ -18,6 +18,7 @@ from scan_netlist import (PLAIN_FLOP, SCAN_FLOP, SYNCHRONIZER_NAME, center, conn
 TOOL = "scan_stitch"
 LOCKUP_PREFIX = "scan_lockup_"
 OUT_GATE_PREFIX = "scan_out_gate_"
+OUT_BUFFER_PREFIX = "scan_out_buffer_"
 
 parser = argparse.ArgumentParser(prog=TOOL)
 parser.add_argument("input")
@@ -31,6 +32,8 @@ parser.add_argument("--lockup", default="DLLx1")
 parser.add_argument("--scan-enable", default="scan_en")
 parser.add_argument("--out-gate", default="AND2x2_ASAP7_75t_R",
                     help="AND gate between each chain's end and its scan_out port, enabled by scan_en")
+parser.add_argument("--out-buffer", default="BUFx4f_ASAP7_75t_R",
+                    help="buffer beside each scan_out port, after the gate")
 parser.add_argument("--first-stage", action="append", default=[],
                     help="instance name pattern of further synchronizer first stages")
 arguments = parser.parse_args()
@@ -40,7 +43,7 @@ micron = block.getDbUnitsPerMicron()
 
 # Earlier stitch, if any
 for inst in list(block.getInsts()):
-    if inst.getName().startswith(LOCKUP_PREFIX) or inst.getName().startswith(OUT_GATE_PREFIX):
+    if inst.getName().startswith((LOCKUP_PREFIX, OUT_GATE_PREFIX, OUT_BUFFER_PREFIX)):
         net = inst.findITerm("Q" if inst.getName().startswith(LOCKUP_PREFIX) else "Y").getNet()
         odb.dbInst_destroy(inst)
         if net is not None:
@@ -254,8 +257,10 @@ if pins_placed:
 
 # Connect
 out_gate_master = db.findMaster(arguments.out_gate)
-if out_gate_master is None:
-    fail(TOOL, f"no scan_out gate master {arguments.out_gate}")
+out_buffer_master = db.findMaster(arguments.out_buffer)
+if out_gate_master is None or out_buffer_master is None:
+    fail(TOOL, f"no scan_out gate master {arguments.out_gate} or buffer master {arguments.out_buffer}")
+core = block.getCoreArea()
 scan_enable_port = find_port(block, arguments.scan_enable)
 if scan_enable_port is None or scan_enable_port.getNet() is None:
     fail(TOOL, f"no connected port {arguments.scan_enable}")
@@ -311,7 +316,8 @@ for k, parts in enumerate(assembled):
             elements.append(name)
     # The chain's end reaches scan_out through an AND with scan_en, so that
     # in functional mode scan_out stays low, as the RTL ties it, instead of
-    # following a flop that has no reset
+    # following a flop that has no reset. A buffer beside the port drives it,
+    # and the wire between gets repeaters in electrical repair.
     gate = odb.dbInst_create(block, out_gate_master, f"{OUT_GATE_PREFIX}{k}")
     gate.findITerm("A").connect(previous_net)
     gate.findITerm("B").connect(scan_enable_net)
@@ -319,11 +325,19 @@ for k, parts in enumerate(assembled):
     gate.findITerm("Y").connect(gate_net)
     gate.setLocation(*by_name[previous_flop].getLocation())
     gate.setPlacementStatus("PLACED")
+    buffer = odb.dbInst_create(block, out_buffer_master, f"{OUT_BUFFER_PREFIX}{k}")
+    buffer.findITerm("A").connect(gate_net)
+    buffer_net = odb.dbNet_create(block, f"{OUT_BUFFER_PREFIX}{k}_y")
+    buffer.findITerm("Y").connect(buffer_net)
+    port_point = pin_location(scan_out[k]) or by_name[previous_flop].getLocation()
+    buffer.setLocation(min(max(port_point[0], core.xMin()), core.xMax() - buffer.getMaster().getWidth()),
+                       min(max(port_point[1], core.yMin()), core.yMax() - buffer.getMaster().getHeight()))
+    buffer.setPlacementStatus("PLACED")
     old = scan_out[k].getNet()
     if old is not None:
         scan_out[k].disconnect()
         remove_dead_driver(old)
-    scan_out[k].connect(gate_net)
+    scan_out[k].connect(buffer_net)
     if pin_location(scan_out[k]) is not None:
         chain_wire += distance(previous_point, pin_location(scan_out[k]))
     wire += chain_wire
