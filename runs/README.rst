@@ -31,6 +31,9 @@ runC        7b839c3    global rt. -80.0        -0.39         +15.1  0        -- 
 runC        7b839c3    routed     -34.4        -0.85         -9.1   0        0     88,043 cells      2026-12-23_route_signoff.rst
 whole_c     7b839c3+   sign-off   -34.4        -0.85         -252.6 --       181   38,349 um2 die    2026-12-23_route_signoff.rst (FAIL)
 whole_c2    7b839c3+   sign-off   -34.4        -0.85         -9.1   --       181   38,349 um2 die    2026-12-23_route_signoff.rst (OPEN)
+ecoC        54e0a2a+   eco        +5.4         0             +8.1   0        0     88,044 cells      2026-12-24_closure.rst (runC's routes)
+runD        ab60b06    placement  -101.0       -0.35         --     --       --    50.4% of core     2026-12-24_closure.rst
+runE        f089518    placement  +20.1        0             --     --       --    50.3% of core     2026-12-24_closure.rst
 =========== ========== ========== ============ ============= ====== ======== ===== ================= =========================================
 
 The die of run ``lead_l2`` is 382.8 x 99.1 um (core 378.4 x 94.8 um, 35,864 um2)
