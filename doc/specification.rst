@@ -318,32 +318,33 @@ Architecture
 Units
 -----
 
-======================== ===================================================
-module                   job
-======================== ===================================================
-``kiska_irc``            top level, parameter ``LANES`` (2 or 3)
-``kiska_ingress``        AXI4-Stream slave, tag and count checks, ping-pong
-                         buffers in two ``kiska_sram_64x256``
-``kiska_outer_product``  entry rounds, vector reads, lane control, merge
-                         requests
-``kiska_lane``           complex 16x16 multiply, 40-bit accumulate, round
-                         half up and saturate at the write
-``kiska_covariance_store`` four ``kiska_sram_256x128``, address map, merge
-                         adders, solve load reads
-``kiska_shrink``         trace, floor shifts, block exponent, rounding
-``kiska_register_file``  36 complex entries and 8 reciprocals, 2L+2 read
-                         and L+2 write ports
-``kiska_reciprocal``     15-bit reciprocal of a pivot, fixed latency
-``kiska_solver``         lane operations of the factorization, inverse and
-                         output, and the drain
-``kiska_egress``         AXI4-Stream master, 9 beats a group
-``kiska_scheduler``      job rules and group states
-``kiska_ahb_regs``       AHB-Lite slave and registers (``hclk``)
-``kiska_sync``           two-flop synchronizer
-``kiska_handshake``      toggle handshake carrying a held word
-``kiska_reset_sync``     a reset into the other clock domain
-``kiska_clock_gate``     wrapper of ``ICGx1_ASAP7_75t_R``
-======================== ===================================================
+=========================== ===================================================
+module                      job
+=========================== ===================================================
+``kiska_irc``               top level, parameter ``LANES`` (2 or 3)
+``kiska_ingress``           AXI4-Stream slave, tag and count checks, ping-pong
+                            buffers in two ``kiska_sram_64x256``
+``kiska_outer_product``     entry rounds, vector reads, lane control, merge
+                            requests
+``kiska_lane``              complex 16x16 multiply, 40-bit accumulate, round
+                            half up and saturate at the write
+``kiska_covariance_store``  four ``kiska_sram_256x128``, address map, merge
+                            adders, solve load reads
+``kiska_shrink``            trace, floor shifts, block exponent, rounding
+``kiska_round_increment``   the shrink's round-half-up increment
+``kiska_register_file``     36 complex entries and 8 reciprocals, 2L+2 read
+                            and L+2 write ports
+``kiska_reciprocal``        15-bit reciprocal of a pivot, fixed latency
+``kiska_solver``            lane operations of the factorization, inverse and
+                            output, and the drain
+``kiska_egress``            AXI4-Stream master, 9 beats a group
+``kiska_scheduler``         job rules and group states
+``kiska_ahb_regs``          AHB-Lite slave and registers (``hclk``)
+``kiska_sync``              two-flop synchronizer
+``kiska_handshake``         toggle handshake carrying a held word
+``kiska_reset_sync``        a reset into the other clock domain
+``kiska_clock_gate``        wrapper of ``ICGx1_ASAP7_75t_R``
+=========================== ===================================================
 
 Outer product
 -------------
@@ -558,3 +559,19 @@ The RTL is frozen from commit ``7b839c3``, which registers the SOLVED count at t
 egress port, splits the lane's conjugate signs and shifts the shrink in a
 stage of its own. From then on an RTL change needs a reason from a timing
 report, a review finding or a failing test, written in its commit message.
+
+Changes since the freeze, none of which changes a port's behaviour:
+
+=========== ===================================== ===================================
+commit      change                                reason
+=========== ===================================== ===================================
+``ab60b06`` the store clears the read word of a   the symbol select's fan-out to 512
+            symbol-0 merge instead of selecting   adder inputs, worst placed and
+            zero at the adder                     routed path of run ``runC``
+``d8ca83a`` the shrink's rounding increment in    a 16-gate carry chain, -101 ps
+            ``kiska_round_increment``             placed (run ``runD``)
+``d8ca83a`` the store clears entry bit 0 of its   the one register that the netlist
+            request (rounds start on even         check could not prove, and random
+            entries with two lanes)               runs that differed at an SRAM
+                                                  address (sign-off run ``whole_c2``)
+=========== ===================================== ===================================
