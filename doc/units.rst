@@ -191,26 +191,26 @@ lanes and returns ``sum_valid`` and ``sum_data`` a fixed number of cycles after
 ``lane_last``. In a solve it reads the group from the store, shrinks it,
 loads the register file, factors and inverts, and drains the nine beats.
 
-=================== ===== ============================================================
-port                dir   use
-=================== ===== ============================================================
-``scan_en``         in    test enable of the clock gates
-``lane_*``, ``sum_*``     as above
-``solve_start``     in    with ``solve_number`` and ``solve_shift``
-``solve_loaded``    out   pulse
-``solve_busy``      out
-``load_valid``      out   read request: group ``load_number``, word ``load_word`` (0 to 4)
-``load_number``     out   6 bits
-``load_word``       out   3 bits
-``load_rdata_valid`` in   the store's answer
-``load_rdata``      in    512 bits, entry 8w+n at bits 64n+63:64n, {Q[31:0], I[31:0]},
-                          entries above 35 are zero
-``beat_valid``      out   to the egress
-``beat_ready``      in
-``beat_data``       out   128 bits
-``beat_user``       out   11 bits, {exponent, group}
-``beat_last``       out
-=================== ===== ============================================================
+==================== ===== ============================================================
+port                 dir   use
+==================== ===== ============================================================
+``scan_en``          in    test enable of the clock gates
+``lane_*``/``sum_*``       as above
+``solve_start``      in    with ``solve_number`` and ``solve_shift``
+``solve_loaded``     out   pulse
+``solve_busy``       out
+``load_valid``       out   read request: group ``load_number``, word ``load_word`` (0 to 4)
+``load_number``      out   6 bits
+``load_word``        out   3 bits
+``load_rdata_valid`` in    the store's answer
+``load_rdata``       in    512 bits, entry 8w+n at bits 64n+63:64n, {Q[31:0], I[31:0]},
+                           entries above 35 are zero
+``beat_valid``       out   to the egress
+``beat_ready``       in
+``beat_data``        out   128 bits
+``beat_user``        out   11 bits, {exponent, group}
+``beat_last``        out
+==================== ===== ============================================================
 
 Covariance store
 ================

@@ -30,13 +30,13 @@ slack at SS after global placement was -40.9 ps::
     [INFO GPL-1001] Global placement finished at iteration 452
     worst slack max -40.89
 
-============================= ============= ============== =================
-run                           iterations    overflow       WNS at SS
-============================= ============= ============== =================
-guide at 45%, timing-driven   5,000 (limit) 0.47           -522.3 ps placed
+============================= ============== ============== =================
+run                           iterations     overflow       WNS at SS
+============================= ============== ============== =================
+guide at 45%, timing-driven   5,000 (limit)  0.47           -522.3 ps placed
 guide at 45%, plain           stopped at 680 0.46           not timed
-no guide, timing-driven       452           0.10           -40.9 ps estimated
-============================= ============= ============== =================
+no guide, timing-driven       452            0.10           -40.9 ps estimated
+============================= ============== ============== =================
 
 The guide was first removed (run ``lead_l2``). The cause was then found in
 how the placer counts a partial blockage: it fills the blocked share with

@@ -1,6 +1,6 @@
-=======================================
+========================================
 Scan-enable tree and a second clock tree
-=======================================
+========================================
 
 Run ``runA``: the committed RTL of ``6e1f0e1`` (before the pipelining of
 ``a606cf1``), synthesized and globally placed with 8 threads, then taken
