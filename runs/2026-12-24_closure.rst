@@ -73,3 +73,22 @@ the west-edge ports from up to 360 um away with no repeater (1,366 ps of slew
 at ``scan_out[6]``, -93.8 ps in the flow's view with ``scan_en`` free). A
 buffer beside each port (``f089518``) made that wire an internal net, and
 the run went on from the scan stitch.
+
+============================== ============ ============ ============
+figure                         placement    clock tree   global route
+============================== ============ ============ ============
+setup WNS at SS (ps)           +20.1 ideal  +0.3         +7.2
+setup TNS at SS (ns)           0            0            0
+hold WNS at FF (ps)            --           +13.0        +18.5
+clk spread at SS (ps)          --           68.1         77.3
+standard cells                 72,949       82,452       83,236
+global-route overflow          --           --           0
+antenna violations             --           --           0
+============================== ============ ============ ============
+
+Against run ``runC`` the tree's clusters of at most 20 sinks within 25 um
+spread the clock more after the tree (68.1 against 38.7 ps) but less after
+global routing (77.3 against 109.7 ps), and the tree needed 5,143 hold
+buffers where ``runC``'s needed 8,144. Global routing's repair closed setup
+before hold repair, and the hold buffers (561) left it at +7.2 ps, so the
+second setup repair did not run.

@@ -34,6 +34,8 @@ whole_c2    7b839c3+   sign-off   -34.4        -0.85         -9.1   --       181
 ecoC        54e0a2a+   eco        +5.4         0             +8.1   0        0     88,044 cells      2026-12-24_closure.rst (runC's routes)
 runD        ab60b06    placement  -101.0       -0.35         --     --       --    50.4% of core     2026-12-24_closure.rst
 runE        f089518    placement  +20.1        0             --     --       --    50.3% of core     2026-12-24_closure.rst
+runE        f089518    clock tree +0.3         0             +13.0  --       --    82,452 cells      2026-12-24_closure.rst
+runE        f089518    global rt. +7.2         0             +18.5  0        --    83,236 cells      2026-12-24_closure.rst
 =========== ========== ========== ============ ============= ====== ======== ===== ================= =========================================
 
 The die of run ``lead_l2`` is 382.8 x 99.1 um (core 378.4 x 94.8 um, 35,864 um2)
