@@ -45,6 +45,7 @@ ECO_HOLD_MARGIN_PS := 10
 ECO_MAX_BUFFER_PERCENT := 5
 
 # Fill, extraction and views
+FINAL_UPPER_STRAP_WIDTH := 2.0
 FINAL_FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 FINAL_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 FINAL_CORNERS := slow fast
