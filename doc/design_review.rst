@@ -220,27 +220,27 @@ Status of the covering tests and runs
 finding                      result so far
 ============================ ==========================================================
 L1, S1, S2                   bench runs ``errors`` and ``group_rules`` pass (sign-off
-                             bench check of commit ``7b839c3``); ``group_rules`` drops
-                             a malformed symbol 1 on each of the 46 groups in turn
+                             run ``whole_e3``, RTL of commit ``d8ca83a``); ``group_rules``
+                             drops a malformed symbol 1 on each of the 46 groups in turn
 L2, L3, L4, S4               bench runs ``resets_traffic``, ``resets_alone`` and
                              ``resets_both`` pass; the edge unit bench sweeps each reset
                              over every cycle of a transfer and passes
 L5, O4, S5                   bench run ``workload`` passes bit-exact, ``group_cycles_max``
-                             414 with group 0 counted (commit ``7b839c3``); the store's
+                             414 with group 0 counted (``whole_e3``); the store's
                              one-access assertion never fired
 O1                           bench run ``paced`` passes: longest hold-off 184 cycles,
                              before the vector that follows group 45 (bound 240)
 B1, B3, B5, S3               ``flow/check_floorplan.py`` passes on the placement of run
-                             ``runC`` (orientations R0 and MY, grid offsets, halos, pin
-                             sides, register-file region at 43%); its global route has
+                             ``runE`` (orientations R0 and MY, grid offsets, halos, pin
+                             sides, register-file region at 42%); its global route has
                              no overflow, and its detailed route reaches every SRAM pin
                              with 0 violations; sign-off ``routing`` passes (run
-                             ``whole_c``)
-B2                           the power-grid stage's supply check passes on run ``runC``;
-                             sign-off ``macros``, ``grid`` and ``ir`` (2.88%) pass on it
-                             (run ``whole_c``)
-B4, O2                       recorded in the runs (L = 2: 80,498 cells synthesized at
-                             ``7b839c3``, 77,722 placed in run ``runC``; L = 3: 97,725
+                             ``whole_e3``)
+B2                           the power-grid stage's supply check passes on run ``runE``;
+                             sign-off ``macros`` and ``grid`` pass on it, and ``ir`` as
+                             given in the README's targets table (run ``whole_e3``)
+B4, O2                       recorded in the runs (L = 2: 75,753 cells synthesized at
+                             ``d8ca83a``, 72,949 placed in run ``runE``; L = 3: 97,725
                              synthesized at ``68be7fb``)
 O3                           as B3
 ============================ ==========================================================

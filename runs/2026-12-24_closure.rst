@@ -92,3 +92,73 @@ global routing (77.3 against 109.7 ps), and the tree needed 5,143 hold
 buffers where ``runC``'s needed 8,144. Global routing's repair closed setup
 before hold repair, and the hold buffers (561) left it at +7.2 ps, so the
 second setup repair did not run.
+
+Detailed routing took 59 minutes (30.1 GB) to 0 violations after 4
+iterations. The ECO stage then read the routed parasitics::
+
+    before the eco, setup at slow: WNS    -18.4 ps, TNS      -97.7 ps
+    before the eco, hold  at fast: WNS      7.0 ps, TNS        0.0 ps
+    setup at slow: WNS     10.2 ps, TNS        0.0 ps
+    hold  at fast: WNS     10.1 ps, TNS        0.0 ps
+    nets routed again: 195
+
+It resized 51 cells (34 threshold swaps), swapped pins on 6 and inserted 6
+hold buffers, and the router brought the 195 nets back to 0 violations. The
+stage took 37 minutes, 32 of them in the router (31.5 GB). Sign-off run
+``whole_e`` on this database passed setup, hold, DRC, the clock tree and the
+rtl check, and failed the static drop::
+
+    FAIL  ir           1 of 2 items passed
+            fail drop/VDD: 3.1187 % (at most 3), 21.8 mV at clkbuf_leaf_123_clk_regs (356.616, 63.99)
+
+The drop had risen in the covariance strip only. In bins of 20 by 25 um the
+worst drop east of x = 320 um went from 20.0 to 21.8 mV against run
+``runC``, while no bin of the west half rose: with M7 straps in place of the
+M5-to-M8 via stacks, the four SRAMs' current reaches M8 through fewer vias.
+M8 and M9 carry no signal, so the final stage now widens their straps from
+1.6 um to 2 um, the kit's widest, on the routed database. The sign-off
+script of ``whole_e``, repeated on that database with the wider straps, read
+19.5 mV (2.79%) at the same buffer.
+
+Sign-off run ``whole_e3``
+-------------------------
+
+The final stage, GDS, views and the whole sign-off run were repeated with the
+widened straps (commit ``e781053``), ``runs/signoff.csv`` written from
+``whole_e`` and the pending list down to its electrical row::
+
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  rtl          6 of 6 items passed
+    OPEN  electrical   11 of 13 items passed
+            fail slew/shift/SS: 2 pins over; worst u_egress/_1655_/A1 0.3245 ns (at most 0.32)
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[8]
+    PASS  record       19 of 19 items passed
+    SIGNOFF OPEN kiska_irc (not signed off): 28 passed; open: electrical
+
+================================ ============================ ============================
+figure                           ``whole_c2`` (run ``runC``)  ``whole_e3`` (run ``runE``)
+================================ ============================ ============================
+setup WNS, func SS / TT / FF     -34.4 / +155.2 / +216.6 ps   +4.6 / +164.8 / +224.9 ps
+hold WNS, func SS / TT / FF      -8.1 / -6.6 / -9.1 ps        +35.5 / +22.9 / +9.9 ps
+setup WNS, shift SS              +2,341 ps                    +2,341 ps
+clock-pin slew at TT             92.3 ps (14 pins over 60)    49.5 ps
+power (workload, TT)             67.3 mW                      66.6 mW
+IR drop VDD / VSS                2.88% / 2.41%                1.82% / 1.84%
+DRC markers, judged rules        181                          0
+cells placed, routed             77,722, 88,043               72,949, 83,242
+================================ ============================ ============================
+
+The IR figure of ``whole_e3`` is lower than the hand repeat of the sign-off
+script (2.79%); the difference was not traced, and the sign-off run's figure
+is the one recorded. The project's scripts (``make -f
+scripts/signoff/signoff.mk BUILD=build/runE all``) passed on the final
+database: the reset check on the RTL and on the final netlist, the shift of
+all 16 chains (1,006 cycles), the SLVT share (0% at each stage), the
+register-file report (read slack +10.1 to +25.3 ps at SS) and the clock
+report (``clk`` skew 73.1 ps at SS).
+
+Not done: the egress net's shift-mode slew and the buffer on ``scan_in[8]``
+need a change to the placement rule for input buffers and an electrical
+repair in both modes on the routed database; neither was run.

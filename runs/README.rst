@@ -36,6 +36,10 @@ runD        ab60b06    placement  -101.0       -0.35         --     --       -- 
 runE        f089518    placement  +20.1        0             --     --       --    50.3% of core     2026-12-24_closure.rst
 runE        f089518    clock tree +0.3         0             +13.0  --       --    82,452 cells      2026-12-24_closure.rst
 runE        f089518    global rt. +7.2         0             +18.5  0        --    83,236 cells      2026-12-24_closure.rst
+runE        f089518    routed     -18.4        -0.10         +7.0   0        0     83,236 cells      2026-12-24_closure.rst (before the ECO)
+runE        f089518    eco        +10.2        0             +10.1  0        0     83,242 cells      2026-12-24_closure.rst
+whole_e     f089518    sign-off   +4.3         0             +10.1  --       0     38,349 um2 die    2026-12-24_closure.rst (FAIL: ir 3.12%)
+whole_e3    7135917    sign-off   +4.6         0             +9.9   --       0     38,349 um2 die    2026-12-24_closure.rst (OPEN: electrical)
 =========== ========== ========== ============ ============= ====== ======== ===== ================= =========================================
 
 The die of run ``lead_l2`` is 382.8 x 99.1 um (core 378.4 x 94.8 um, 35,864 um2)

@@ -10,70 +10,63 @@ at 1.125 GHz at SS, with an AHB-Lite control port.
 
 ![routed kiska_irc](doc/images/layout.png)
 
-The RTL is frozen (commit `7b839c3`, see the specification's RTL freeze
-section) and the outline is fixed at a core of 380.592 x 95.310 um and a die of
-384.912 x 99.630 um (38,349 um2). The design has been taken through the whole
-flow to a routed database and a GDS, and the whole sign-off run has executed
-every check. It is not signed off: the last whole run (`whole_c2`, after the shift-constraint change) ends `SIGNOFF OPEN kiska_irc (not signed off): 23 passed; open: rtl, drc, slack, clocks, electrical`; the first (`whole_c`) ended SIGNOFF FAIL with the same five failing, before the pending list existed. Every open item stands in
-`signoff/pending` with its figure and cause, and is listed below. Every figure
-names the run and commit that made it; runs are recorded in `runs/`. The
-sign-off runs read the folder `runC_noeco`, whose final database is
-byte-identical to that of run `runC` with the ECO stage off.
+The RTL was frozen at commit `7b839c3`; the three changes since then, each
+with its reason, are listed in the specification's RTL freeze section. The
+outline is fixed at a core of 380.592 x 95.310 um and a die of 384.912 x
+99.630 um (38,349 um2). Run `runE` (flow of commit `f089518` to the ECO, and
+the final stage of `e781053`, which widens the M8 and M9 straps) takes the
+design from RTL to a routed, ECO-repaired database and a GDS. The whole
+sign-off run `whole_e3` on it ends `SIGNOFF OPEN kiska_irc (not signed off):
+28 passed; open: electrical`, with five checks not applicable. The open check
+has its row in `signoff/pending` with its figures and cause, and the open
+items are listed below. Every figure names the run that made it; runs are
+recorded in `runs/`.
 
 ## Targets and measured results
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| throughput | 36/L cycles per vector, 18 at L = 2 | 18 (lane cycles per vector 36) | `whole_c` sign-off, bench `test=workload` (7b839c3) |
+| throughput | 36/L cycles per vector, 18 at L = 2 | 18 (lane cycles per vector 36) | bench `test=workload` in `whole_e3` (d8ca83a) |
 | solve, shrink to last beat | at most 1,000 cycles per group | 414 (`group_cycles_max`, group 0 included) | same |
-| bit-exact against the model | every beat | 46 of 46 groups, all eleven bench runs pass; gate-level runs 22 of 22 | same |
-| coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 100% and 100%; 30 of 30, 19 of 20 | same |
-| lanes L | 2 or 3, nearest 50,000 placed cells | L = 2: 80,498 cells synthesized, 77,722 placed, 88,043 routed; L = 3: 97,725 synthesized | `runC` (7b839c3), `trial_l3` (68be7fb) |
-| setup at SS, func | slack >= 0 | -34.4 ps, 71 endpoints, TNS -0.85 ns (TT +155.2, FF +216.6) | `whole_c` on `runC` |
-| hold, func | slack >= 0 | SS -8.1 ps, TT -6.6 ps, FF -9.1 ps (one port path) | same |
-| setup and hold, shift | slack >= 0 | setup +2,341 ps; hold -9.1 ps at FF on the same port path (`whole_c2`); -252.6 ps on 15 functional crossing captures before their hold checks were taken off in shift (`whole_c`) | `whole_c`, `whole_c2` |
-| clocks | clock-pin slew at most 60 ps at TT | 92.3 ps on 14 flops; `clk` latency 377 ps, skew 96.7 ps, port skew 37.2 ps at SS | same |
-| SLVT share | at most 25% of cells | 0% at synthesis, placement and routing | `make -f scripts/signoff/signoff.mk` on `runC` |
-| utilization | 50% at the start | 50.4% at the floorplan, 51.6% placed; core 380.592 x 95.310 um, die 384.912 x 99.630 um (38,349 um2) | `runC` |
-| scan | 16 chains within one flop | 16 chains of 488 to 489 flops, one lockup latch; the shift test passes through all 16 on the routed database | `runC` |
-| power | reported | 67.3 mW on the workload at TT (SRAMs 40.0 mW, clock 7.5 mW) | `whole_c` |
-| static IR drop | at most 3% per rail | 2.88% (20.2 mV), fed at the M9 straps every 50 um | same |
-| routing | M1 to M7, no violation | 0 router violations, 0 antenna violations, 688,560 um of wire | `runC`, `whole_c` |
-| DRC | no marker beyond a stock block's | 181 markers in 78 of 390 windows (M6.W.2, V7.M7.EN.1) | `whole_c` |
+| bit-exact against the model | every beat | 46 of 46 groups, all eleven bench runs pass; gate-level runs 22 of 22 | `whole_e3` |
+| coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 100% and 100%; 30 of 30, 19 of 20 | `whole_e3` |
+| lanes L | 2 or 3, nearest 50,000 placed cells | L = 2: 75,753 cells synthesized, 72,949 placed, 83,242 routed; L = 3: 97,725 synthesized | `runE` (d8ca83a), `trial_l3` (68be7fb) |
+| placed setup at SS | WNS no worse than -45 ps | +20.1 ps, TNS 0 (ideal clocks, func view; +20.1 ps with `scan_en` switching) | `runE` placement, and CI |
+| setup at SS, func | slack >= 0 | SS +4.6 ps, TT +164.8 ps, FF +224.9 ps; ECO before sign-off took SS from -18.4 to +10.2 ps in OpenROAD's extraction | `whole_e3` on `runE` |
+| hold, func | slack >= 0 | SS +35.5 ps, TT +22.9 ps, FF +9.9 ps | same |
+| setup and hold, shift | slack >= 0 | setup SS +2,341 ps; hold +9.9 ps at FF | same |
+| clocks | clock-pin slew at most 60 ps at TT | 49.5 ps worst (0 of 7,787 pins over); `clk` latency 332.5 to 405.6 ps at SS (skew 73.1 ps), port skew 14.8 ps | same |
+| SLVT share | at most 25% of cells | 0% at synthesis, placement and routing (RVT 69.1%, LVT 30.9% routed) | `make -f scripts/signoff/signoff.mk` on `runE` |
+| utilization | 50% at the start | 50.3% placed, 52.8% routed (cells, taps and macros); core 380.592 x 95.310 um, die 384.912 x 99.630 um | `runE` |
+| scan | 16 chains within one flop | 16 chains of 486 to 487 flops, one lockup latch; the shift test passes through all 16 on the routed database | `runE` |
+| power | reported | 66.6 mW on the workload at TT (SRAMs 40.0 mW, clock 6.9 mW, leakage 0.8 mW) | `whole_e3` |
+| static IR drop | at most 3% per rail | VDD 1.82% (12.7 mV), VSS 1.84% (12.9 mV), fed at the M9 straps every 50 um; 3.12% on VDD in `whole_e`, before the M8 and M9 straps were widened | same |
+| routing | M1 to M7, no violation | 0 router violations, 0 antenna violations, 629,549 um of wire | `runE`, `whole_e3` |
+| DRC | no marker beyond a stock block's | 0 markers of the judged rules in 78 of 390 windows (36,305 markers in 16 rules that stock blocks break too) | `whole_e3` |
 | LVS | clean | pass (7 of 7 items) | same |
-| register file | reported | 2,145.5 um2 (19,310 cells, 44 clock gates); read slack at SS -6.5 to -32.5 ps per port | own report on `runC` |
+| register file | reported | 2,124.7 um2 (19,107 cells, 44 clock gates); read slack at SS +10.1 to +25.3 ps per port | own report on `runE` |
 
 ## Open items
 
-- Setup at SS misses by 34.4 ps on 71 endpoints (TNS -0.85 ns) after
-  routing. The worst paths are the covariance store's `merge_symbol`, which
-  selects the old word for all 512 adder inputs through buffers of 30 to 60
-  loads, and the register-file reads (6.5 to 32.5 ps short per port). The
-  placed figure of the frozen RTL was -78.6 ps, past the aim of about 45 ps.
-- The timing ECO on the routed database is off: repair_timing there stops
-  with RSZ-0074 (run record of the route), so the last misses were not
-  repaired.
-- Hold misses by 9.1 ps at FF on one port path (`res_tuser[4]` into
-  `u_ingress.vector_tags[4]`), in both modes. The shift mode's larger misses
-  (-252.6 ps) were functional crossing captures that shift mode timed between
-  the two tester clocks; the shift constraints now take those captures' hold
-  checks off by name (run `shift_c`: only the port path remains).
-- Slew: 67 pins of the register file's read muxes exceed 320 ps at SS (worst
-  382 ps), 14 clock pins of the store exceed 60 ps at TT (92.3 ps), and 20
-  AHB inputs reach logic with no input buffer.
-- DRC: 181 markers of two rules (M6.W.2, V7.M7.EN.1) in the 78 windows
-  checked, in the power grid's via stacks; the cause is not yet traced.
-- The `rtl` check: with the registers that synthesis recodes or moves listed
-  under `[[retimed]]`, its random runs still differ at one covariance SRAM's
-  address in cycle 0. A run with Yosys's FSM recoding off (`rtltest`) left
-  fewer differences; the cause of the rest is not found.
-- The project's reset check fails on the final netlist: `scan_out` is unknown
-  after reset, because the chains end on flops without a reset. It passes on
-  the RTL.
+- Electrical, in shift mode only: one egress output net (`u_egress/_1134_`,
+  an INVx1 driving `inv_tdata[16]` and a local gate) reaches 324.5 ps of slew
+  at SS against 320 ps. The ECO stage repairs timing in the func mode alone,
+  and no stage repairs slew on the routed database.
+- Electrical: `scan_in[8]` meets a flop's scan input with no buffer. The
+  placement stage buffers only inputs that meet logic, and sign-off wants a
+  buffer at every port that switches; the other 15 scan inputs reach a hold
+  buffer first.
+- The drop figure of `whole_e3` (1.82%) is well below what the sign-off IR
+  script of `whole_e`, repeated by hand with the widened straps, read
+  (2.79%); the cause of the difference was not traced, and the sign-off run's
+  figure is the one given.
+- The widened M8 and M9 straps are made by the final stage on the routed
+  database; the power-grid stage still draws them at 1.6 um.
 - One mutant survives: the covariance store's read capture on write cycles
-  (`kiska_covariance_store.sv`, line 140), which changes no port; no test
-  can catch it, and sign-off could not prove it equivalent.
-- Each of the five failing sign-off checks has a row in `signoff/pending`.
+  (`kiska_covariance_store.sv`, line 145), which changes no port; no test can
+  catch it, and sign-off could not prove it equivalent.
+- The DRC check samples 78 of the die's 390 windows; the others were not
+  run.
 
 ## Documents
 
