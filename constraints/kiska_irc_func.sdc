@@ -83,6 +83,8 @@ if {[info exists ::scan_enable_free] && $::scan_enable_free} {
   set_input_delay {*}$core -min 0 [get_ports scan_en]
   # Bound of one shift cycle on the scan enable, in place of the clk period
   set_max_delay 5000 -from [get_ports scan_en]
+  # Repair sizes every output for the shift mode's load as well
+  set_load 10 [all_outputs]
 }
 
 # Crossings between clk and hclk

@@ -40,6 +40,36 @@ proc macro_insts {} {
   return [lsort -command compare_inst_names $macros]
 }
 
+proc sorted_bterms {} {
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+    [[ord::get_db_block] getBTerms]]
+}
+
+# Each port but the clocks and unused inputs meets one buffer within the
+# given distance (um)
+proc check_port_buffers {skip distance} {
+  set problems {}
+  foreach bterm [sorted_bterms] {
+    set name [$bterm getName]
+    if {$name in $skip || [$bterm getSigType] in {POWER GROUND}} continue
+    set iterms [[$bterm getNet] getITerms]
+    if {[llength $iterms] == 0 && [$bterm getIoType] eq "INPUT"} continue
+    if {[llength $iterms] != 1} {
+      lappend problems "$name meets [llength $iterms] pins"
+      continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    set box [$bterm getBBox]
+    set place [$inst getBBox]
+    set gap [expr {max(0, [$place xMin] - [$box xMax], [$box xMin] - [$place xMax]) +
+                   max(0, [$place yMin] - [$box yMax], [$box yMin] - [$place yMax])}]
+    if {![string match BUF* [[$inst getMaster] getName]] || [um $gap] > $distance} {
+      lappend problems "$name meets [$inst getName] ([[$inst getMaster] getName]) [um $gap] um away"
+    }
+  }
+  return $problems
+}
+
 proc compare_inst_names {a b} {
   return [string compare [$a getName] [$b getName]]
 }

@@ -14,6 +14,8 @@ proc setting {name} {
   return $::env(ECO_$name)
 }
 
+# Both modes' paths and loads, as at the earlier stages
+set ::scan_enable_free 1
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set_dont_use $::env(DONT_USE)
@@ -30,6 +32,14 @@ read_spef $build/route.spef
 set before [slack_lines]
 set setup [sta::worst_slack -max -scene slow]
 set hold [sta::worst_slack -min -scene fast]
+
+# Slew and capacitance within their margins: the least slack over limit of
+# any pin, as a share of its limit
+set slew_share [sta::max_slew_check_slack_limit]
+set cap_share [sta::max_capacitance_check_slack_limit]
+set electrical [expr {$slew_share < [setting SLEW_MARGIN] / 100.0 || $cap_share < [setting CAP_MARGIN] / 100.0}]
+puts [format "eco: slew within %.1f%% and capacitance within %.1f%% of their limits" \
+  [expr {100 * $slew_share}] [expr {100 * $cap_share}]]
 
 # Connections and places of every net, to find what the repairs touched
 proc net_signatures {} {
@@ -50,7 +60,7 @@ set changed {}
 if {![setting ENABLE]} {
   puts "eco: off (ECO_ENABLE = 0), the routed database is passed on unchanged"
   file copy -force $build/route.odb $build/eco.odb
-} elseif {$setup < 0 || $hold < 0} {
+} elseif {$setup < 0 || $hold < 0 || $electrical} {
   set old [net_signatures]
   # The repairs work on the extracted parasitics. The global routes'
   # estimate read -80 ps where extraction read -34 ps (run runC), on other
@@ -59,6 +69,9 @@ if {![setting ENABLE]} {
   # Nets that the repairs touch are estimated from placement (their global
   # routes are no longer whole), and the rest keep their extracted parasitics
   est::set_parasitics_src placement
+  # The extracted routes of run runE put an egress output 4.5 ps over the
+  # 320 ps slew limit in shift mode, where the global routes had met it
+  repair_design -slew_margin [setting SLEW_MARGIN] -cap_margin [setting CAP_MARGIN]
   if {$setup < 0} {
     # Rebuffering, buffer removal and cloning rebuild nets from their global
     # routes, which the routed database no longer holds whole: cloning stopped
@@ -116,6 +129,12 @@ if {![setting ENABLE]} {
   file copy -force $build/route.odb $build/eco.odb
 }
 
+set problems [check_port_buffers $::env(PLACE_INPUT_BUFFER_SKIP) $::env(PLACE_PORT_BUFFER_DISTANCE)]
+if {[llength $problems]} {
+  stage_fail "ports without a buffer beside them: [join $problems {; }]"
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
+
 report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} > $reports/eco_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded > $reports/eco_hold.rpt
@@ -123,5 +142,7 @@ set lines [concat \
   [lmap line $before {string cat "before the eco, " $line}] \
   [slack_lines] \
   [cell_lines] \
-  [list "nets routed again: [llength $changed]"]]
+  [list "nets routed again: [llength $changed]" \
+    [format "slew within %.1f%%, capacitance within %.1f%% of their limits" \
+      [expr {100 * [sta::max_slew_check_slack_limit]}] [expr {100 * [sta::max_capacitance_check_slack_limit]}]]]]
 write_summary $reports/eco.txt $lines

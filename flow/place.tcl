@@ -68,44 +68,68 @@ if {[llength $problems]} {
 source $::env(FLOW_DIR)/scan_enable_tree.tcl
 scan_enable_tree scan_en [setting SCAN_ENABLE_TREE]
 
-# Input buffers: each data input that meets logic gets one buffer beside its
-# pin, so that the driver outside sees one known load and the wire into the
-# block is driven from inside. Twenty AHB inputs met logic directly (run
-# runC). Clocks get the tree and scan_en the tree above.
-proc input_port_buffers {cell skip} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
+# Port buffers
+# Every switching input gets one buffer beside its pin, so that the driver
+# outside sees one known load and the wire into the block is driven from
+# inside. Inputs that met only flops kept their pins in run runE, and
+# scan_in[8] then met a scan flop 120 um away. Every output is driven by a
+# buffer beside its pin, sized at repair for the shift mode's 10 fF: in run
+# runE an INVx1 drove inv_tdata[16] at 324.5 ps of slew (limit 320).
+proc port_location {bterm} {
+  set core [[ord::get_db_block] getCoreArea]
   set inset [dbu 1.0]
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  return [list $x $y]
+}
+
+proc input_port_buffers {cell skip} {
   set added 0
-  foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+  foreach bterm [sorted_bterms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $skip} continue
     set net [$bterm getNet]
-    set iterms [$net getITerms]
-    if {[llength $iterms] == 0} continue
-    # Inputs that meet only registers or one buffer keep their pins
-    set logic 0
-    foreach iterm $iterms {
-      set master [[$iterm getInst] getMaster]
-      if {![$master isSequential] && !([llength $iterms] == 1 && [string match BUF* [$master getName]])} {
-        set logic 1
-      }
-    }
-    if {!$logic} continue
-    set box [$bterm getBBox]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    if {[llength [$net getITerms]] == 0} continue
+    lassign [port_location $bterm] x y
     insert_buffer -buffer_cell $cell -net [$net getName] -location [list [um $x] [um $y]] \
       -buffer_name input_buffer_$added -net_name input_buffer_net_$added
     incr added
   }
   puts "input buffers: $added inserted"
 }
+
+# The buffer takes the port alone, and any loads inside stay on the driver's
+# net. Chains' outputs already end in a buffer beside their port.
+proc output_port_buffers {cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set added 0
+  foreach bterm [sorted_bterms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [string match scan_out_buffer_* [[[lindex $iterms 0] getInst] getName]]} continue
+    set port_net [odb::dbNet_create $block output_buffer_net_$added]
+    set buffer [odb::dbInst_create $block $master output_buffer_$added]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $bterm disconnect
+    $bterm connect $port_net
+    lassign [port_location $bterm] x y
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  puts "output buffers: $added inserted"
+}
+
 input_port_buffers [setting INPUT_BUFFER] [setting INPUT_BUFFER_SKIP]
+output_port_buffers [setting OUTPUT_BUFFER]
 
 # Electrical repair and legalization
 estimate_parasitics -placement
 set started [clock seconds]
-repair_design
+repair_design -slew_margin [setting SLEW_MARGIN] -cap_margin [setting CAP_MARGIN]
 puts "repair_design: [expr {[clock seconds] - $started}] s"
 set started [clock seconds]
 detailed_placement
@@ -127,6 +151,10 @@ estimate_parasitics -placement
 set problems [check_macros]
 if {[llength $problems]} {
   stage_fail "illegal macros after placement: [join $problems {; }]"
+}
+set problems [check_port_buffers [setting INPUT_BUFFER_SKIP] [setting PORT_BUFFER_DISTANCE]]
+if {[llength $problems]} {
+  stage_fail "ports without a buffer beside them: [join $problems {; }]"
 }
 
 # Results at SS, with derates and uncertainty in

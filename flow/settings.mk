@@ -100,9 +100,17 @@ PLACE_DENSITY := 0.60
 PLACE_PADDING_REGISTER_FILE := 1
 PLACE_SLVT := 0
 PLACE_CLOCK_WIRE_LAYER := M5
-# Input buffer of every data input, and the inputs that take none (clocks, scan_en)
+# Port buffers: the cells, the ports that take none (the clocks are the
+# tree's), and how far from its pin a port's buffer may stand (um). The
+# residual stream's pins stand close on the north edge, so legalization
+# stacks their buffers up to 22 um deep.
 PLACE_INPUT_BUFFER := BUFx2_ASAP7_75t_R
-PLACE_INPUT_BUFFER_SKIP := clk hclk scan_en
+PLACE_OUTPUT_BUFFER := BUFx2_ASAP7_75t_R
+PLACE_INPUT_BUFFER_SKIP := clk hclk
+PLACE_PORT_BUFFER_DISTANCE := 30
+# Slew and capacitance repair margins, percent of the limits
+PLACE_SLEW_MARGIN := 20
+PLACE_CAP_MARGIN := 10
 # Setup repair before the tree: margin (ps) and the share of cells that it may add as buffers
 PLACE_SETUP_MARGIN_PS := 20
 PLACE_MAX_BUFFER_PERCENT := 10

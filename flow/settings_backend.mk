@@ -43,6 +43,9 @@ ECO_ENABLE := 1
 ECO_SETUP_MARGIN_PS := 10
 ECO_HOLD_MARGIN_PS := 10
 ECO_MAX_BUFFER_PERCENT := 5
+# Slew and capacitance margins, percent of the limits, on extracted routes
+ECO_SLEW_MARGIN := 10
+ECO_CAP_MARGIN := 10
 
 # Fill, extraction and views
 FINAL_UPPER_STRAP_WIDTH := 2.0
