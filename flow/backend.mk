@@ -52,7 +52,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.hash
 
 # Fill, netlist, DEF and parasitics
 $(BUILD)/final.hash: $(BUILD)/eco.odb FORCE
-	$(call stamp,$< $(FLOW)/common.tcl $(FLOW)/final.tcl $(FUNC_SDC),$(COMMON) FINAL_FILL_CELLS FINAL_RCX_RULES FINAL_CORNERS FINAL_UPPER_STRAP_WIDTH)
+	$(call stamp,$< $(FLOW)/common.tcl $(FLOW)/final.tcl $(FUNC_SDC),$(COMMON) FINAL_FILL_CELLS FINAL_RCX_RULES FINAL_CORNERS)
 
 $(BUILD)/final.odb: $(BUILD)/final.hash
 	$(call run,final,$(OPENROAD) $(FLOW)/final.tcl)

@@ -5,39 +5,6 @@ read_db $build/eco.odb
 set block [ord::get_db_block]
 set reports $build/reports
 
-# M8 and M9 straps at the kit's widest, 2 um. Both layers carry no signal, so
-# the straps widen on the routed database without touching a route. At 1.6 um
-# the covariance strip dropped 3.12% on VDD (run runE), against 3%.
-set width [dbu $::env(FINAL_UPPER_STRAP_WIDTH)]
-set widened 0
-foreach name {VDD VSS} {
-  foreach wire [[$block findNet $name] getSWires] {
-    foreach box [$wire getWires] {
-      if {[$box isVia]} continue
-      set layer [$box getTechLayer]
-      set x1 [$box xMin]
-      set y1 [$box yMin]
-      set x2 [$box xMax]
-      set y2 [$box yMax]
-      if {[$layer getName] eq "M8" && $x2 - $x1 > $y2 - $y1 && $y2 - $y1 < $width} {
-        set center [expr {($y1 + $y2) / 2}]
-        set y1 [expr {$center - $width / 2}]
-        set y2 [expr {$center + $width / 2}]
-      } elseif {[$layer getName] eq "M9" && $y2 - $y1 > $x2 - $x1 && $x2 - $x1 < $width} {
-        set center [expr {($x1 + $x2) / 2}]
-        set x1 [expr {$center - $width / 2}]
-        set x2 [expr {$center + $width / 2}]
-      } else {
-        continue
-      }
-      odb::dbSBox_create $wire $layer $x1 $y1 $x2 $y2 STRIPE
-      odb::dbSBox_destroy $box
-      incr widened
-    }
-  }
-}
-puts "upper straps: $widened widened to $::env(FINAL_UPPER_STRAP_WIDTH) um"
-
 # Fill every row, so that each n-well reaches a tap
 filler_placement $::env(FINAL_FILL_CELLS)
 check_placement -verbose

@@ -82,12 +82,15 @@ PDN_M7_WIDTH := 0.16
 PDN_M7_SPACING := 0.096
 PDN_M7_PITCH := 5.4
 PDN_M7_OFFSET := 0.300
-PDN_M8_WIDTH := 1.6
-PDN_M8_SPACING := 3.8
+# M8 and M9 straps at the kit's widest, 2 um, on the centres of the 1.6 um
+# straps before them. At 1.6 um the covariance strip dropped 3.12% on VDD
+# (sign-off run whole_e), against 3%.
+PDN_M8_WIDTH := 2.0
+PDN_M8_SPACING := 3.4
 PDN_M8_PITCH := 21.6
 PDN_M8_OFFSET := 2.749
-PDN_M9_WIDTH := 1.6
-PDN_M9_SPACING := 9.2
+PDN_M9_WIDTH := 2.0
+PDN_M9_SPACING := 8.8
 PDN_M9_PITCH := 21.6
 PDN_M9_OFFSET := 4.0
 PDN_UPPER_CUT_PITCH := 0.078 0.078

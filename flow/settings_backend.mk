@@ -48,7 +48,6 @@ ECO_SLEW_MARGIN := 10
 ECO_CAP_MARGIN := 10
 
 # Fill, extraction and views
-FINAL_UPPER_STRAP_WIDTH := 2.0
 FINAL_FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 FINAL_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 FINAL_CORNERS := slow fast
