@@ -13,9 +13,15 @@ buffer, so the choice does not depend on the trial placement.
 ====== ========= ================= ==================== ===================
 L      cells     cell area (um2)   with macros (um2)    cycles per vector
 ====== ========= ================= ==================== ===================
-2      78,821    9,004             17,734               18
-3      97,725    11,102            19,832               12
+2      78,821    9,196             17,734               18
+3      97,725    11,294            19,832               12
 ====== ========= ================= ==================== ===================
+
+The cell area is the total less the six SRAMs at their Liberty area
+(8,538.59 um2). The first version of this table took their LEF area
+(8,730.12 um2) off instead and read 9,004 and 11,102 um2. A repeat of both
+syntheses (RTL of ``68be7fb``, synthesis script of ``fce1936``) gave the same
+totals.
 
 The tool's own lines (``reports/synth_stat.txt``)::
 

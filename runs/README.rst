@@ -12,8 +12,8 @@ decided something.
 =========== ========== ========== ============ ============= ====== ======== ===== ================= =========================================
 run         commit     stage      WNS (ps)     TNS (ns)      hold   overflow DRC   area (um2)        record
 =========== ========== ========== ============ ============= ====== ======== ===== ================= =========================================
-trial_l2    68be7fb    synthesis  --           --            --     --       --    9,004 cells       2026-12-23_synth_lanes.rst (L = 2)
-trial_l3    68be7fb    synthesis  --           --            --     --       --    11,102 cells      2026-12-23_synth_lanes.rst (L = 3)
+trial_l2    68be7fb    synthesis  --           --            --     --       --    9,196 (cells)     2026-12-23_synth_lanes.rst (L = 2)
+trial_l3    68be7fb    synthesis  --           --            --     --       --    11,294 (cells)    2026-12-23_synth_lanes.rst (L = 3)
 flow 17:48  68be7fb+   placement  -522.3       -497.5        --     --       --    52.0% of core     2026-12-23_placement_guide.rst (diverged)
 gpl_noblock 68be7fb+   global pl. -40.9        --            --     --       --    --                2026-12-23_placement_guide.rst
 lead_l2     fce1936    placement  -65.2        see record    --     --       --    51.8% of core     2026-12-23_placement_guide.rst
