@@ -243,4 +243,36 @@ B4, O2                       recorded in the runs (L = 2: 75,753 cells synthesiz
                              ``d8ca83a``, 72,949 placed in run ``runE``; L = 3: 97,725
                              synthesized at ``68be7fb``)
 O3                           as B3
+control mutant 107           survived in sign-off run ``whole_e3`` (19 of 20 control
+                             mutants caught). It ties ``!sram_we[sram]`` high on line
+                             145 of the covariance store, so ``read_issued`` is also
+                             set in the cycle after a merge write, and ``read_word``
+                             then captures that cycle's SRAM read data, which is the
+                             old content of the word just written. After a symbol-1
+                             merge this is the word that the merge read three cycles
+                             earlier and ``read_word`` still holds. After a symbol-0
+                             merge the cleared word is replaced by the old sums at that
+                             address (X if never written).
+
+                             ``read_word`` feeds only the merge adders, which sample it
+                             under ``merge_add``, and ``load_rdata``, which only the
+                             shrink reads, under ``load_rdata_valid``. In the cycle
+                             before each of those uses it is rewritten the same way in
+                             both designs. The ``merge_wait`` cycle clears it or
+                             captures the merge's own read, and a load issued in cycle
+                             t is captured at the end of t+1 and used in t+2. This
+                             holds because a merge write never falls into a merge read
+                             cycle (rounds are at least 18 cycles apart) or into a load
+                             cycle (no load while the store is busy). The SRAM contents
+                             and every port therefore follow the same sequence, and no
+                             port sequence of the RTL can observe the mutant.
+
+                             Gaps: the load rule rests on the scheduler and on bench
+                             assertions that never fired, not on a proof. In the
+                             netlist the 512 read-word flops (``old_word_reg``) are on
+                             the scan chains, so a scan unload just after a symbol-0
+                             merge would show the mutant, but the RTL ties ``scan_out``
+                             low. Within the RTL only an internal assertion
+                             (``read_word`` unchanged in the cycle after a merge write)
+                             would catch it.
 ============================ ==========================================================
