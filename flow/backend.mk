@@ -31,7 +31,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.hash
 
 # Global routing
 $(BUILD)/grt.hash: $(BUILD)/cts.odb FORCE
-	$(call stamp,$< $(FLOW)/common.tcl $(FLOW)/report.tcl $(FLOW)/grt.tcl $(FUNC_SDC),$(COMMON) PLACE_SLVT PLACE_CLOCK_WIRE_LAYER $(filter GRT_%,$(.VARIABLES)))
+	$(call stamp,$< $(FLOW)/common.tcl $(FLOW)/report.tcl $(FLOW)/grt.tcl $(FUNC_SDC),$(COMMON) PLACE_SLVT PLACE_CLOCK_WIRE_LAYER PLACE_INPUT_BUFFER_SKIP PLACE_PORT_BUFFER_DISTANCE $(filter GRT_%,$(.VARIABLES)))
 
 $(BUILD)/grt.odb: $(BUILD)/grt.hash
 	$(call run,grt,$(OPENROAD) $(FLOW)/grt.tcl)

@@ -121,6 +121,11 @@ set lines [concat \
   [list "overflow: 0 after every route" "antenna violations: $antennas"]]
 write_summary $reports/grt.txt $lines
 
+set problems [check_port_buffers $::env(PLACE_INPUT_BUFFER_SKIP) $::env(PLACE_PORT_BUFFER_DISTANCE)]
+if {[llength $problems]} {
+  stage_fail "ports without a buffer beside them: [join $problems {; }]"
+}
+
 # Detailed routing starts only from a clean global route and near timing
 set wns [sta::worst_slack -max -scene slow]
 if {$antennas > 0 || $wns < [setting WNS_LIMIT_PS]} {
