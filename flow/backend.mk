@@ -9,9 +9,9 @@ export $(filter CTS_% GRT_% DRT_% ECO_% FINAL_%,$(.VARIABLES))
 TIMING_VIEWS := $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(mode)_$(corner)))
 HANDOFF_FILES := $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(FINAL_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) \
   $(HANDOFF)/$(DESIGN).v $(foreach corner,$(FINAL_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef) \
-  $(HANDOFF)/$(DESIGN).sdc $(HANDOFF)/$(DESIGN).gds
+  $(foreach corner,$(FINAL_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).sdc) $(HANDOFF)/$(DESIGN).gds
 
-.PHONY: cts grt route eco final gds timing handoff images
+.PHONY: cts grt route eco final gds timing handoff handoff_check images
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
@@ -19,7 +19,7 @@ eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 timing: $(foreach view,$(TIMING_VIEWS),$(BUILD)/reports/timing_$(view).txt)
-handoff: $(HANDOFF_FILES) timing
+handoff: handoff_check timing
 images: $(BUILD)/images/final.png $(BUILD)/images/congestion.png
 
 # Clock tree
@@ -77,7 +77,7 @@ $(BUILD)/reports/timing_%.txt: $(BUILD)/timing.hash
 
 # Hand-off views, one session for each corner
 $(BUILD)/handoff.hash: $(BUILD)/final.odb FORCE
-	$(call stamp,$< $(FLOW)/common.tcl $(FLOW)/handoff.tcl $(FUNC_SDC),$(COMMON) FINAL_CORNERS)
+	$(call stamp,$< $(FLOW)/common.tcl $(FLOW)/single_corner.tcl $(FLOW)/handoff.tcl $(FLOW)/handoff_sdc.tcl $(FUNC_SDC),$(COMMON) FINAL_CORNERS)
 
 $(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/handoff.hash
 	@mkdir -p $(HANDOFF)
@@ -85,9 +85,15 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/handoff.hash
 
 $(HANDOFF)/$(DESIGN).lef: $(HANDOFF)/$(DESIGN)_$(firstword $(FINAL_CORNERS)).lib
 
-$(HANDOFF)/$(DESIGN).sdc: $(BUILD)/reports/timing_func_$(firstword $(FINAL_CORNERS)).txt
+# Functional constraints for each corner, with numeric port budgets in place
+# of budgets against a register's clock pin, which the top can't see in the
+# model. The register's arrival differs by corner, so one SDC can't serve both.
+$(BUILD)/handoff_func_%.sdc: $(BUILD)/handoff.hash
+	$(call run,handoff_sdc_$*,env CORNER=$* $(OPENROAD) $(FLOW)/handoff_sdc.tcl)
+
+$(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/handoff_func_%.sdc $(ROOT)/scripts/handoff/numeric_sdc.py
 	@mkdir -p $(HANDOFF)
-	cp $(BUILD)/final.sdc $@
+	$(PYTHON_EXE) $(ROOT)/scripts/handoff/numeric_sdc.py --sdc $< --arrivals $(BUILD)/handoff_arrival_$*.txt --output $@
 
 $(HANDOFF)/$(DESIGN).v: $(BUILD)/final.v
 	@mkdir -p $(HANDOFF)
@@ -100,6 +106,16 @@ $(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/final_%.spef
 $(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
+
+# Checks of the hand-off set: the SDC in a fresh OpenSTA session, the abstract's pins
+handoff_check: $(HANDOFF_FILES)
+	$(PYTHON_EXE) $(ROOT)/tests/handoff/check_sdc.py --handoff $(HANDOFF) --design $(DESIGN) --corner slow \
+	  --liberty $(SLOW_LIBS) $(MACRO_LIBS) --threads $(THREADS) --log $(BUILD)/logs/handoff_check_sdc_slow.log
+	$(PYTHON_EXE) $(ROOT)/tests/handoff/check_sdc.py --handoff $(HANDOFF) --design $(DESIGN) --corner fast \
+	  --liberty $(FAST_LIBS) $(MACRO_LIBS) --threads $(THREADS) --log $(BUILD)/logs/handoff_check_sdc_fast.log
+	$(PYTHON_EXE) $(ROOT)/tests/handoff/check_lef.py $(HANDOFF)/$(DESIGN).lef \
+	  --strap-width $(PDN_M9_WIDTH) --strap-pitch $(PDN_M9_PITCH) \
+	  --vertical-layer $(FLOORPLAN_PIN_LAYER_VERTICAL) --horizontal-layer $(FLOORPLAN_PIN_LAYER_HORIZONTAL)
 
 # Pictures
 $(BUILD)/images/final.png: $(BUILD)/final.gds $(FLOW)/layout_image.py
