@@ -1,0 +1,259 @@
+=============================
+Kiska-IRC integration notes
+=============================
+
+``kiska_irc`` is a hard block of the uplink column. The channel estimator sits
+along its north long edge and sends the residual stream down into it, and the
+IRC combiner sits along its south edge and takes the weights. AHB, clocks,
+resets and scan enter from the west. The SoC places eight instances, one per
+100 MHz carrier-sector. The function and the port protocol are in
+*Kiska-IRC block specification* and *Kiska-IRC interface*. This note gives the
+top-level owner what is needed to place, clock, power and test the block.
+
+Every figure names the run it comes from. Run ``runE`` is the routed design,
+and sign-off run ``whole_e3`` was made on it.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views from the final database into one folder
+(``build/handoff`` unless ``HANDOFF`` names another) and checks them. None of
+them is kept in the repository.
+
+======================= ================================================= =========
+file                    content                                           size (MB)
+======================= ================================================= =========
+``kiska_irc.gds``       layout, with the standard cells' own layouts      160.0
+``kiska_irc.lef``       abstract: outline, pins, supply pins, obstruction 0.07
+``kiska_irc.v``         netlist, without fill and tap cells               18.5
+``kiska_irc_slow.lib``  timing model at SS                                0.33
+``kiska_irc_fast.lib``  timing model at FF                                0.33
+``kiska_irc_slow.spef`` parasitics for SS                                 152.4
+``kiska_irc_fast.spef`` parasitics for FF                                 152.4
+``kiska_irc_slow.sdc``  functional constraints with SS budgets            0.14
+``kiska_irc_fast.sdc``  functional constraints with FF budgets            0.14
+======================= ================================================= =========
+
+Sizes from a hand-off of run ``runE``.
+
+The block's own constraints set each port budget against the mean clock
+arrival at the block's registers, through one register's clock pin. The top
+sees no such pin in the timing model, so the hand-off SDCs give every budget as
+a number. The number includes the clock tree's insertion delay, which differs
+between corners, so there is one SDC per corner. Both hold the functional mode,
+with ``scan_en`` at 0. Each SDC reads in a fresh OpenSTA session with the
+netlist, the SPEF of its corner and the kit's Liberty files, and sources no
+other file. ``make handoff`` fails if reading the netlist, SPEF or SDC gives a
+warning or an error. On run ``runE`` the two SDCs give the same slack as the
+block's own constraints for the worst input path, the worst output path and
+every port we compared, and the totals match sign-off run ``whole_e3``.
+
+====== ================ =============== ===========================================
+corner setup slack (ps) hold slack (ps) ``res_tdata`` input delay, max and min (ps)
+====== ================ =============== ===========================================
+SS     4.6              35.5            746.4 and 336.2
+FF     224.9            9.9             598.9 and 211.0
+====== ================ =============== ===========================================
+
+The timing models are written with one corner loaded and without the driving
+cell that the block's constraints put on its inputs. On the clock pin that
+cell's delay (about 25 ps) would enter every arc and make hold look better than
+it is. The top times its own drivers.
+
+Outline and pins
+================
+
+The die is 384.912 x 99.630 um (38,349 um2), and the core sits 2.16 um inside
+it. The abstract obstructs M1 to M9 from x 0 to 382.752 um over the full
+height, so no top signal crosses the block. The last 2.16 um at the east edge
+hold no shape of the block. Every signal pin is a 0.032 x 0.200 um rectangle
+at the die edge, on M7 along the north and south edges and on M6 along the
+west edge. The east edge has no pin. Each span runs from the lowest to the
+highest pin coordinate along the edge, in the abstract of run ``runE``.
+
+===== ===== ==================== ==== ==================================================================================
+edge  layer span (um)            pins ports
+===== ===== ==================== ==== ==================================================================================
+north M7    x 11.136 to 204.832  192  ``res_tdata``
+north M7    x 205.824 to 215.008 10   ``res_tlast``, ``res_tready``, ``res_tuser``, ``res_tvalid``
+south M7    x 99.392 to 203.616  128  ``inv_tdata``
+south M7    x 204.416 to 215.072 14   ``inv_tlast``, ``inv_tready``, ``inv_tuser``, ``inv_tvalid``
+west  M6    y 2.560              1    ``clk``
+west  M6    y 3.328 to 11.872    12   ``haddr``
+west  M6    y 12.608             1    ``hclk``
+west  M6    y 13.376 to 37.408   32   ``hrdata``
+west  M6    y 38.208 to 45.152   10   ``hready``, ``hreadyout``, ``hresetn``, ``hresp``, ``hsel``, ``hsize``, ``htrans``
+west  M6    y 45.952 to 69.984   32   ``hwdata``
+west  M6    y 70.720 to 72.288   3    ``hwrite``, ``rst_n``, ``scan_en``
+west  M6    y 73.024 to 84.704   16   ``scan_in``
+west  M6    y 85.440 to 97.120   16   ``scan_out``
+===== ===== ==================== ==== ==================================================================================
+
+The residual pins lie over the ingress SRAMs and the register file, and the
+weight pins over the egress logic. The estimator and the combiner should place
+their own port registers over the same x range.
+
+Clocks
+======
+
+``clk`` (0.889 ns) and ``hclk`` (2.0 ns) are asynchronous to each other. The
+block's clock trees start at its pins, and the views assume a source latency of
+0, so the top adds its own. The insertion delay below is taken at each
+register's clock pin, midway between the early and the late arrival.
+
+===== ====== ========= ======== ======== ========= =========
+clock corner registers min (ps) max (ps) mean (ps) skew (ps)
+===== ====== ========= ======== ======== ========= =========
+clk   SS     7698      332.5    405.6    363.8     73.0
+clk   FF     7698      202.9    267.5    227.5     64.6
+hclk  SS     89        82.3     87.9     86.0      5.6
+hclk  FF     89        45.7     52.2     49.7      6.5
+===== ====== ========= ======== ======== ========= =========
+
+Clock report on run ``runE``. The means match sign-off run ``whole_e3``.
+
+The port budgets (355 ps of outside delay on the ``res_`` and ``inv_`` ports,
+1.0 ns on the AHB ports) count from the mean register arrival. The top must
+therefore clock the estimator's and the combiner's port registers at the
+block's ``clk`` pin plus 363.8 ps at SS (227.5 ps at FF), and the AHB fabric's
+registers at the ``hclk`` pin plus 86.0 ps (49.7 ps). Any difference shifts the
+budgets by the same amount. The timing models carry the internal insertion
+delay in their arcs, so a top analysis with the ``.lib`` views sees it without
+further input.
+
+Resets
+======
+
+``rst_n`` (core) and ``hresetn`` (AHB) are active low and synchronous. The
+SoC's reset controller must deassert each on an edge of its own clock and hold
+each low for at least 16 ``hclk`` cycles (32 ns, or 36 ``clk`` cycles).
+
+=========== ========================================= =========================================
+reset       when asserted alone                       first transfers after it ends
+=========== ========================================= =========================================
+``rst_n``   Jobs, solves and group states are lost.   AHB in the first cycle. Residual vectors
+            The AHB registers keep their values       once ``res_tready`` rises, at least 4
+            and keep answering.                       ``clk`` cycles after the release and once
+                                                      the core has applied the configuration
+                                                      again.
+``hresetn`` The AHB registers take their reset        AHB in the first cycle. Residual vectors
+            values. The core keeps its group states   once ``res_tready`` rises, when the core
+            and sums and lets a running solve finish. has applied the reset values.
+=========== ========================================= =========================================
+
+A weight beat in flight when ``rst_n`` falls is abandoned, and ``inv_tvalid``
+stays low until 4 cycles after ``rst_n`` rises. Every case is listed in
+*Kiska-IRC interface*, section Where requests meet.
+
+Scan
+====
+
+Every flip-flop is on one of 16 chains, stitched by placement. The scan cells
+shift through ``QN``, so a chain of odd length returns the stream inverted.
+Chain 8 starts in the ``hclk`` domain and passes to ``clk`` through a lockup
+latch (``scan_lockup_8_1``, after ``u_ahb_regs/lifetime[3]_reg``). Every other
+chain stays in ``clk``.
+
+==================== ========== ============== ========
+chains               flip-flops domains        inverted
+==================== ========== ============== ========
+0 to 4, 7, 9, 10, 15 487        clk            yes
+8                    487        hclk, then clk yes
+5, 6, 11 to 14       486        clk            no
+==================== ========== ============== ========
+
+Chain list of run ``runE``, 7,786 flip-flops in all.
+
+Each chain's last flip-flop reaches its ``scan_out`` pin through an AND gate
+with ``scan_en``, so every ``scan_out`` is low in functional mode, as the RTL
+ties it. ``scan_en`` also drives the test enable of every clock gate.
+
+In shift mode the tester clocks ``clk`` and ``hclk`` together at 200 MHz
+(5.0 ns) on one edge, with ``scan_en`` high and both resets high. It may drive
+``scan_in`` and ``scan_en`` up to 2.0 ns after the clock edge, and
+``scan_out`` is valid 3.0 ns after it, both counted from the mean register
+arrival. Sign-off run ``whole_e3`` gives 2341.4 ps of setup slack at SS and
+9.9 ps of hold slack at FF in this mode.
+
+Power
+=====
+
+The workload draws 66.58 mW at TT in functional mode with both clocks at speed
+(sign-off run ``whole_e3``, test ``workload``).
+
+=================== ==========
+group               power (mW)
+=================== ==========
+SRAMs               39.98
+clock tree          6.90
+registers           9.74
+combinational logic 9.96
+total               66.58
+=================== ==========
+
+The sign-off run counts 0.82 mW of leakage within the total.
+
+The block is fed only at its M9 straps, which are the supply pins of the
+abstract. The straps run north to south, 2.0 um wide at a pitch of 21.6 um for
+each net, with VSS and VDD alternating 10.8 um apart. There are 17 VDD straps
+(x 15.96 to 363.56 um) and 18 VSS straps (x 5.16 to 374.36 um), each from
+y 2.151 to about 97.5 um. The grid stage draws them at ``PDN_M9_WIDTH`` and
+``PDN_M9_PITCH`` of the flow settings. Run ``runE`` drew them at 1.6 um and
+widened them to 2.0 um in its final stage.
+
+The drop analysis feeds every M9 strap where the level above crosses it, at
+y 27.151 and 77.151 um, so 50 um apart (``signoff/kiska_irc.sources.toml``).
+The top must connect to the straps at least that densely.
+
+==== =============== ===================================================
+rail static drop     worst point
+==== =============== ===================================================
+VDD  1.82% (12.7 mV) ``clkbuf_leaf_127_clk_regs`` at (356.616, 60.21) um
+VSS  1.84% (12.9 mV) ``clkbuf_5_31__f_clk_regs`` at (334.584, 67.5) um
+==== =============== ===================================================
+
+Static drop within the block at TT with the workload's activity, sign-off run
+``whole_e3``. The limit is 3% per rail, and the top's own drop adds to it.
+
+Limits of the models
+====================
+
+The SRAMs have a typical Liberty view only. Both corners use it with a 10%
+derate, so every figure that rests on an SRAM is an estimate. That covers the
+SRAM read paths, the hold buffers on their inputs and 39.98 mW of the power.
+The kit has one extraction deck, so the SS and FF SPEF files carry the same
+parasitics.
+
+Register file
+=============
+
+The solver's register file (``u_solver.u_register_file``) holds 19,107 cells
+of 2,124.7 um2, of which 44 clock gates take 11.5 um2. For each read port the
+table gives the worst setup slack at SS from the port's address register
+through the read mux to its consumer's register.
+
+==== ======================= ==========
+port use                     slack (ps)
+==== ======================= ==========
+0    lane 0 operand a        10.1
+1    lane 0 operand b        21.7
+2    lane 1 operand a        13.8
+3    lane 1 operand b        10.2
+4    reciprocal unit (pivot) 10.3
+5    drain                   25.3
+r0   lane 0 reciprocal       186.3
+r1   lane 1 reciprocal       175.7
+==== ======================= ==========
+
+Register-file report on run ``runE``.
+
+Open points
+===========
+
+Sign-off run ``whole_e3`` is open on one check, electrical in shift mode. At
+SS in shift mode the egress net ``u_egress/_1134_``, which drives
+``inv_tdata[16]``, has 324.5 ps of slew against a limit of 320 ps. Also,
+``scan_in[8]`` meets a flip-flop's scan input with no buffer between, because
+the placement stage of that run buffered only the inputs that meet logic. The
+flow now buffers every port and repairs slew in both modes, but no sign-off
+run has been made with that change yet, so both points stay open here.
