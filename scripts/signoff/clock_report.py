@@ -2,6 +2,7 @@
 """Utilization, clock insertion delay and skew of kiska_irc at SS, TT and FF"""
 
 import argparse
+import re
 import sys
 from pathlib import Path
 
@@ -58,6 +59,58 @@ if {[namespace exists ::clock_arrival]} {
       set maximum [tcl::mathfunc::max {*}$values]
       puts "LATENCY\t$name\t$corner\t[llength $values]\t$minimum\t$maximum\t[expr {$total / [llength $values]}]"
     }
+    dict for {pin corners} $pins {
+      set label [sta::get_full_name $pin]
+      dict for {corner time} $corners {
+        puts "SINK\t$name\t$corner\t$label\t[expr {$time * 1e12}]"
+      }
+    }
+  }
+
+  # SRAM clock pins
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set label [string map {\\ {}} [$inst getName]]
+    set vertex [lindex [sta::Pin_vertices [get_pins [$inst getName]/clk]] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    set found [expr {$edge eq "" ? {} : [::clock_arrival::at_vertex $vertex $edge]}]
+    if {![dict size $found]} {
+      puts "MACRO_UNMEASURED\t$label/clk"
+    }
+    dict for {clock corners} $found {
+      dict for {corner time} $corners {
+        puts "MACRO\t$clock\t$corner\t$label/clk\t[expr {$time * 1e12}]"
+      }
+    }
+  }
+
+  # Sinks behind the register file's clock gates, through the buffers below each gate
+  foreach inst [$block getInsts] {
+    set label [string map {\\ {}} [$inst getName]]
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {![string match u_solver/u_register_file/* $label]} continue
+    set sinks 0
+    set pending [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[[$load getMaster] isSequential] || [[$load getMaster] isBlock]} {
+          puts "GATED\t$label\t[string map {\\ {}} [$load getName]]"
+          incr sinks
+          continue
+        }
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+    puts "GATE\t$label\t$sinks"
   }
 } else {
   puts "MISSING\tthe func SDC did not load the clock arrival measurement"
@@ -65,12 +118,108 @@ if {[namespace exists ::clock_arrival]} {
 """
 
 
+# Sink groups by instance name, where the first match wins
+GROUPS = [
+    ("register file, ungated", r"u_solver/u_register_file/"),
+    ("solver lane {}", r"u_solver/g_lane\[{}\]\."),
+    ("solver shrink", r"u_solver/u_shrink/"),
+    ("solver reciprocal", r"u_solver/u_reciprocal/"),
+    ("solver control", r"u_solver/"),
+    ("ingress", r"u_ingress/"),
+    ("outer product", r"u_outer_product/"),
+    ("store", r"u_store/"),
+    ("egress", r"u_egress/"),
+    ("scheduler", r"u_scheduler/"),
+    ("AHB registers", r"u_ahb_regs/"),
+    ("scan lockup latches", r"scan_lockup_"),
+    ("top level", r"[^/]+$"),
+]
+GATED = "register file, gated"
+SRAM = "SRAM clock pins"
+
+# Every register file flop sits behind a clock gate today. The ungated group
+# is kept to show any that do not, and may be empty.
+OPTIONAL = {"register file, ungated"}
+
+
+def group_patterns(lanes):
+    patterns = []
+    for name, pattern in GROUPS:
+        if "{}" in name:
+            patterns += [(name.format(lane), re.compile(pattern.format(lane))) for lane in range(lanes)]
+        else:
+            patterns.append((name, re.compile(pattern)))
+    return patterns
+
+
+def group_latencies(text, lanes):
+    """{(clock, group, corner): [ps]} and the problems that make the report fail"""
+    problems = []
+    patterns = group_patterns(lanes)
+    names = [GATED, SRAM] + [name for name, _ in patterns]
+    gates = timing_session.records(text, "GATE")
+    gated = {sink for _, sink in timing_session.records(text, "GATED")}
+    if not gates:
+        problems.append("no clock gate found in u_solver/u_register_file")
+    problems += [f"clock gate {gate} reaches no register" for gate, sinks in gates if int(sinks) == 0]
+    problems += [f"{pin} has no clock arrival" for pin, in timing_session.records(text, "MACRO_UNMEASURED")]
+
+    found = {}
+    unassigned = set()
+    for clock, corner, pin, time in timing_session.records(text, "SINK"):
+        inst = pin.rpartition("/")[0]
+        if inst in gated:
+            group = GATED
+        else:
+            group = next((name for name, pattern in patterns if pattern.match(inst)), None)
+        if group is None:
+            unassigned.add(inst)
+            continue
+        found.setdefault((clock, group, corner), []).append(float(time))
+    for clock, corner, pin, time in timing_session.records(text, "MACRO"):
+        found.setdefault((clock, SRAM, corner), []).append(float(time))
+    if unassigned:
+        problems.append(f"{len(unassigned)} registers in no group, e.g. {sorted(unassigned)[0]}")
+
+    measured = {sink.rpartition("/")[0] for _, _, sink, _ in timing_session.records(text, "SINK")}
+    missed = sorted(gated - measured)
+    if missed:
+        problems.append(f"{len(missed)} registers behind the clock gates are not measured, e.g. {missed[0]}")
+    for name in names:
+        clocks = {clock for clock, group, _ in found if group == name}
+        if not clocks and name not in OPTIONAL:
+            problems.append(f"group '{name}' is empty or not measured")
+        for clock in sorted(clocks):
+            counts = {corner: len(found.get((clock, name, corner), [])) for corner in CORNERS}
+            if min(counts.values()) == 0 or len(set(counts.values())) != 1:
+                problems.append(f"group '{name}' of {clock} is not measured at every corner ({counts})")
+    for clock, corner, registers, *_ in timing_session.records(text, "LATENCY"):
+        grouped = sum(len(values) for (key_clock, group, key_corner), values in found.items()
+                      if key_clock == clock and key_corner == corner and group != SRAM)
+        if grouped != int(registers) and not unassigned:
+            problems.append(f"{clock} at {corner.upper()}: {grouped} grouped sinks for {registers} registers")
+    return found, names, problems
+
+
+def rst_table(headings, rows):
+    widths = [max(len(str(row[column])) for row in rows + [headings]) for column in range(len(headings))]
+    rule = " ".join("=" * width for width in widths)
+    table = [rule, " ".join(heading.ljust(widths[column])
+                            for column, heading in enumerate(headings)).rstrip(), rule]
+    table += [" ".join(str(cell).ljust(widths[column]) for column, cell in enumerate(row)).rstrip()
+              for row in rows]
+    table.append(rule)
+    return table
+
+
 def parse_arguments():
     parser = argparse.ArgumentParser(
         description="Utilization (cells, taps and macros over the core area) and, per clock and "
                     "corner (SS, TT, FF), the minimum, maximum and mean insertion delay at the "
-                    "register clock pins and the skew between them, from a post-CTS or routed "
-                    "database. Uses final_<corner>.spef beside the database (final_slow.spef for "
+                    "register clock pins and the skew between them, then the same per group of sinks "
+                    "(the register file's gated entries, the SRAM clock pins, each unit's registers), "
+                    "from a post-CTS or routed database. Fails when a group is empty or not "
+                    "measured. Uses final_<corner>.spef beside the database (final_slow.spef for "
                     "SS, final_fast.spef for FF, and one of them for TT, since the kit has one set "
                     "of extraction rules), else estimated parasitics. Fails without a clock tree.")
     parser.add_argument("database", type=Path, nargs="?", default=ROOT / "build" / "flow" / "final.odb",
@@ -86,7 +235,7 @@ def main():
     arguments = parse_arguments()
     if not arguments.database.is_file():
         raise CheckError(f"{arguments.database} not found")
-    build = ROOT / "build" / "scripts" / "clock"
+    build = arguments.output.parent / "clock"
     build.mkdir(parents=True, exist_ok=True)
     values = timing_session.settings(CORNERS)
     spefs = {corner: timing_session.find_spef(arguments.database, corner,
@@ -113,13 +262,21 @@ def main():
         rows.append((clock, corner.upper(), registers, f"{minimum:.1f}", f"{maximum:.1f}",
                      f"{mean:.1f}", f"{maximum - minimum:.1f}"))
     headings = ("clock", "corner", "registers", "min (ps)", "max (ps)", "mean (ps)", "skew (ps)")
-    widths = [max(len(str(row[column])) for row in rows + [headings]) for column in range(7)]
-    rule = " ".join("=" * width for width in widths)
-    table = [rule, " ".join(heading.ljust(widths[column])
-                            for column, heading in enumerate(headings)).rstrip(), rule]
-    table += [" ".join(str(cell).ljust(widths[column]) for column, cell in enumerate(row)).rstrip()
-              for row in rows]
-    table.append(rule)
+    table = rst_table(headings, rows)
+
+    groups, group_names, group_problems = group_latencies(text, int(values["LANES"]))
+    group_rows = []
+    for clock in sorted({key[0] for key in groups}):
+        for name in group_names:
+            for corner in CORNERS:
+                times = groups.get((clock, name, corner))
+                if not times:
+                    continue
+                group_rows.append((clock, name, corner.upper(), len(times), f"{min(times):.1f}",
+                                   f"{sum(times) / len(times):.1f}", f"{max(times):.1f}",
+                                   f"{max(times) - min(times):.1f}"))
+    group_table = rst_table(("clock", "group", "corner", "sinks", "min (ps)", "mean (ps)",
+                             "max (ps)", "skew (ps)"), group_rows) if group_rows else []
 
     if parasitics == "spef":
         source = "from " + ", ".join(f"{Path(spef).name} at {corner.upper()}"
@@ -147,6 +304,11 @@ def main():
                    "register.", ""] + table
     else:
         report.append("Insertion delay and skew are not measured: the clocks are ideal.")
+    if group_table:
+        gate_count = len(timing_session.records(text, "GATE"))
+        report += ["", "By group of sinks, the register file's gated entries are the registers below "
+                   f"its {gate_count} clock gates, the SRAM clock pins are taken on their active edge, "
+                   "and the other registers are grouped by instance name.", ""] + group_table
     if parasitics != "spef":
         report += ["", "These figures are estimates: the database has no extracted parasitics."]
     arguments.output.parent.mkdir(parents=True, exist_ok=True)
@@ -161,6 +323,8 @@ def main():
               if (clock, corner) not in measured]
     if absent:
         raise CheckError(f"no register latency for {', '.join(absent)}")
+    if group_problems:
+        raise CheckError("; ".join(group_problems))
 
 
 if __name__ == "__main__":
