@@ -19,7 +19,7 @@ set ::scan_enable_free 1
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set_dont_use $::env(DONT_USE)
-if {!$::env(PLACE_SLVT)} {
+if {![setting SLVT]} {
   set_dont_use *_ASAP7_75t_SL
 }
 set_routing_layers -signal $::env(GRT_SIGNAL_LAYERS) -clock $::env(GRT_CLOCK_LAYERS)
@@ -129,7 +129,7 @@ if {![setting ENABLE]} {
   file copy -force $build/route.odb $build/eco.odb
 }
 
-set problems [check_port_buffers $::env(PLACE_INPUT_BUFFER_SKIP) $::env(PLACE_PORT_BUFFER_DISTANCE)]
+set problems [check_port_buffers $::env(PLACE_INPUT_BUFFER_SKIP) $::env(PLACE_PORT_BUFFER_DISTANCE_REPAIRED)]
 if {[llength $problems]} {
   stage_fail "ports without a buffer beside them: [join $problems {; }]"
 }

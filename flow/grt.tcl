@@ -15,7 +15,7 @@ set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set_parasitics_estimate
 set_dont_use $::env(DONT_USE)
-if {!$::env(PLACE_SLVT)} {
+if {![setting SLVT]} {
   set_dont_use *_ASAP7_75t_SL
 }
 
@@ -121,7 +121,7 @@ set lines [concat \
   [list "overflow: 0 after every route" "antenna violations: $antennas"]]
 write_summary $reports/grt.txt $lines
 
-set problems [check_port_buffers $::env(PLACE_INPUT_BUFFER_SKIP) $::env(PLACE_PORT_BUFFER_DISTANCE)]
+set problems [check_port_buffers $::env(PLACE_INPUT_BUFFER_SKIP) $::env(PLACE_PORT_BUFFER_DISTANCE_REPAIRED)]
 if {[llength $problems]} {
   stage_fail "ports without a buffer beside them: [join $problems {; }]"
 }

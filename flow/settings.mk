@@ -111,6 +111,9 @@ PLACE_INPUT_BUFFER := BUFx2_ASAP7_75t_R
 PLACE_OUTPUT_BUFFER := BUFx2_ASAP7_75t_R
 PLACE_INPUT_BUFFER_SKIP := clk hclk
 PLACE_PORT_BUFFER_DISTANCE := 30
+# Hold repair after the tree puts its buffers between a port and the port's
+# own buffer, up to 31 um from the pin where the buffers stand deep
+PLACE_PORT_BUFFER_DISTANCE_REPAIRED := 60
 # Slew and capacitance repair margins, percent of the limits
 PLACE_SLEW_MARGIN := 20
 PLACE_CAP_MARGIN := 10

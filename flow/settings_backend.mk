@@ -23,6 +23,10 @@ GRT_CONGESTION_ITERATIONS := 100
 GRT_ANTENNA_ITERATIONS := 5
 GRT_ANTENNA_MARGIN := 30
 GRT_REPAIR_SETUP := 1
+# Repair against the routes may take SLVT cells, within the specification's
+# 25% share: the tree's leaf wires cost a lane's sums 26 ps at global route
+# with RVT and LVT alone (closing run at commit 199720e)
+GRT_SLVT := 1
 GRT_SETUP_MARGIN_PS := 10
 GRT_HOLD_MARGIN_PS := 20
 GRT_MAX_BUFFER_PERCENT := 30
@@ -40,6 +44,7 @@ DRT_END_ITERATION := 64
 # hold at FF from -5.0 to +8.1 ps, with 409 nets rerouted to 0 violations.
 # Margins of 10 ps cover the 4 ps by which sign-off read that hold worse.
 ECO_ENABLE := 1
+ECO_SLVT := 1
 ECO_SETUP_MARGIN_PS := 10
 ECO_HOLD_MARGIN_PS := 10
 ECO_MAX_BUFFER_PERCENT := 5
