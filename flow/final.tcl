@@ -26,6 +26,45 @@ if {$unconnected > 0} {
   stage_fail "$unconnected supply pins are not on their nets"
 }
 
+# Net names. The netlist writer names a port's wire after the port, so a net
+# that holds a port's name without meeting that port becomes a second driver
+# of the port's wire. The place stage's output buffers left the port's name
+# on the driver's side: the closing run's first netlist had 174 loops, each
+# through one output buffer (hand-off SDC check, kiska_irc_slow.sdc). Each
+# port's net takes the port's name here, after routing, so that the routed
+# stages stay as they were; a net that held the name gets a new one.
+set renamed 0
+foreach bterm [sorted_bterms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getName] eq $name} continue
+  if {[llength [$net getBTerms]] != 1} {
+    stage_fail "net [$net getName] meets more than one port"
+  }
+  set holder [$block findNet $name]
+  if {$holder ne "NULL" && $holder ne ""} {
+    set other port_name_net_$renamed
+    if {![$holder rename $other]} {
+      stage_fail "net $name could not be renamed to $other"
+    }
+  }
+  if {![$net rename $name]} {
+    stage_fail "net [$net getName] could not take the name of port $name"
+  }
+  incr renamed
+}
+puts "net names: $renamed port nets renamed"
+set problems {}
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne "" && $net ne [$bterm getNet]} {
+    lappend problems [$bterm getName]
+  }
+}
+if {[llength $problems]} {
+  stage_fail "nets that hold a port's name without meeting it: [join $problems {, }]"
+}
+
 # Database, DEF and netlist go out before extraction, which drops the
 # router's patches from the database
 write_db $build/final.odb
