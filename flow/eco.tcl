@@ -1,12 +1,30 @@
-# Timing ECO on the routed database of kiska_irc
+# Timing ECO on the routed database of kiska_irc, one round (ECO_ROUND)
 # Setup at SS and hold at FF are judged on extracted parasitics. Where either
 # misses, the repairs go in, the cells are legalized, and only the nets whose
 # pins changed or moved are routed again. A routed design that meets both is
 # passed on unchanged.
+#
+# The repairs' own figures rest on estimates for the nets that they touch:
+# in run runF the round read +11.1 ps of setup at SS where the extraction of
+# its result read -3.0 ps, as did the final timing. So each round ends with
+# the extraction of its result, and the next round, in a session of its own,
+# judges that extraction afresh and repairs again if it misses. Round 1 starts
+# from the routed database; a round after ECO_ROUNDS only judges.
+# eco_rounds.sh runs the rounds.
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
 
-read_db $build/route.odb
+set round $::env(ECO_ROUND)
+if {$round == 1} {
+  set input_odb $build/route.odb
+  set input_spef $build/route.spef
+} else {
+  set input_odb $build/eco_round[expr {$round - 1}].odb
+  set input_spef $build/eco_round[expr {$round - 1}].spef
+}
+set output_odb $build/eco_round$round.odb
+set output_spef $build/eco_round$round.spef
+read_db $input_odb
 set block [ord::get_db_block]
 set reports $build/reports
 
@@ -28,7 +46,7 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
 }
 
 set_parasitics_estimate
-read_spef $build/route.spef
+read_spef $input_spef
 set before [slack_lines]
 set setup [sta::worst_slack -max -scene slow]
 set hold [sta::worst_slack -min -scene fast]
@@ -57,10 +75,18 @@ proc net_signatures {} {
 }
 
 set changed {}
+set missed [expr {$setup < 0 || $hold < 0 || $electrical}]
 if {![setting ENABLE]} {
   puts "eco: off (ECO_ENABLE = 0), the routed database is passed on unchanged"
-  file copy -force $build/route.odb $build/eco.odb
-} elseif {$setup < 0 || $hold < 0 || $electrical} {
+  set outcome "eco round $round: off"
+  file copy -force $input_odb $output_odb
+  file copy -force $input_spef $output_spef
+} elseif {$missed && $round > [setting ROUNDS]} {
+  puts "eco: round $round misses and no repair round is left"
+  set outcome "eco round $round: missed after [setting ROUNDS] repair rounds"
+  file copy -force $input_odb $output_odb
+  file copy -force $input_spef $output_spef
+} elseif {$missed} {
   set old [net_signatures]
   # The repairs work on the extracted parasitics. The global routes'
   # estimate read -80 ps where extraction read -34 ps (run runC), on other
@@ -102,13 +128,13 @@ if {![setting ENABLE]} {
   puts "eco: [llength $changed] nets to route again"
 
   detailed_route \
-    -output_drc $reports/eco_drc.rpt \
+    -output_drc $reports/eco_round${round}_drc.rpt \
     -droute_end_iter $::env(DRT_END_ITERATION) \
     -verbose 1
 
   set violations 0
-  if {[file exists $reports/eco_drc.rpt]} {
-    set channel [open $reports/eco_drc.rpt]
+  if {[file exists $reports/eco_round${round}_drc.rpt]} {
+    set channel [open $reports/eco_round${round}_drc.rpt]
     while {[gets $channel line] >= 0} {
       if {[string match "violation type:*" [string trim $line]]} {
         incr violations
@@ -121,28 +147,41 @@ if {![setting ENABLE]} {
     stage_fail "the eco's routing left $violations violations or open nets"
   }
 
-  # Extraction drops the router's patches, so the database goes out first
-  write_db $build/eco.odb
+  # Extraction drops the router's patches, so the database goes out first.
+  # The next round judges this extraction.
+  write_db $output_odb
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::env(FINAL_RCX_RULES)
+  file delete -force $output_spef
+  write_spef $output_spef
+  if {![file exists $output_spef]} {
+    stage_fail "no parasitics written for round $round"
+  }
+  set outcome "eco round $round: repaired"
 } else {
-  file copy -force $build/route.odb $build/eco.odb
+  set outcome "eco round $round: met"
+  file copy -force $input_odb $output_odb
+  file copy -force $input_spef $output_spef
 }
 
 set problems [check_port_buffers $::env(PLACE_INPUT_BUFFER_SKIP) $::env(PLACE_PORT_BUFFER_DISTANCE_REPAIRED)]
 if {[llength $problems]} {
   stage_fail "ports without a buffer beside them: [join $problems {; }]"
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_round${round}_electrical.rpt
 
 report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
-  -fields {slew cap fanout} > $reports/eco_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded > $reports/eco_hold.rpt
+  -fields {slew cap fanout} > $reports/eco_round${round}_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded > $reports/eco_round${round}_hold.rpt
+# The input's figures are on its extraction; after repairs, the touched nets
+# are estimated, and the next round gives their extracted figures
+set after [expr {[llength $changed] > 0 ? "after the repairs, touched nets estimated" : "unchanged"}]
 set lines [concat \
-  [lmap line $before {string cat "before the eco, " $line}] \
-  [slack_lines] \
+  [lmap line $before {string cat "input, extracted: " $line}] \
+  [lmap line [slack_lines] {string cat "$after: " $line}] \
   [cell_lines] \
   [list "nets routed again: [llength $changed]" \
     [format "slew within %.1f%%, capacitance within %.1f%% of their limits" \
-      [expr {100 * [sta::max_slew_check_slack_limit]}] [expr {100 * [sta::max_capacitance_check_slack_limit]}]]]]
-write_summary $reports/eco.txt $lines
+      [expr {100 * [sta::max_slew_check_slack_limit]}] [expr {100 * [sta::max_capacitance_check_slack_limit]}]] \
+    $outcome]]
+write_summary $reports/eco_round$round.txt $lines

@@ -48,6 +48,9 @@ ECO_SLVT := 1
 ECO_SETUP_MARGIN_PS := 10
 ECO_HOLD_MARGIN_PS := 10
 ECO_MAX_BUFFER_PERCENT := 5
+# Repair rounds, each judged on the extraction of the round before; in run
+# runF one round read +11.1 ps on its estimates and -3.0 ps once extracted
+ECO_ROUNDS := 3
 # Slew and capacitance margins, percent of the limits, on extracted routes
 ECO_SLEW_MARGIN := 10
 ECO_CAP_MARGIN := 10

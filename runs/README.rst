@@ -6,14 +6,16 @@ One row per run that reached a stage worth recording. Slack is at SS with 5%
 derates and the locked uncertainties, in ps. Placed figures use ideal clocks
 and estimated wires, and are taken in sign-off's func view (``scan_en`` held
 low). A dash means that the run did not reach the stage that gives the figure.
+The area column names its unit: the cells' area in um2, the count of cells,
+the cells' share of the core, or the die's area.
 The records beside this file give the cause and the fix of each run that
 decided something.
 
 =========== ========== ========== ============ ============= ====== ======== ===== ================= =========================================
-run         commit     stage      WNS (ps)     TNS (ns)      hold   overflow DRC   area (um2)        record
+run         commit     stage      WNS (ps)     TNS (ns)      hold   overflow DRC   area              record
 =========== ========== ========== ============ ============= ====== ======== ===== ================= =========================================
-trial_l2    68be7fb    synthesis  --           --            --     --       --    9,196 (cells)     2026-12-23_synth_lanes.rst (L = 2)
-trial_l3    68be7fb    synthesis  --           --            --     --       --    11,294 (cells)    2026-12-23_synth_lanes.rst (L = 3)
+trial_l2    68be7fb    synthesis  --           --            --     --       --    9,196 um2 cells   2026-12-23_synth_lanes.rst (L = 2)
+trial_l3    68be7fb    synthesis  --           --            --     --       --    11,294 um2 cells  2026-12-23_synth_lanes.rst (L = 3)
 flow 17:48  68be7fb+   placement  -522.3       -497.5        --     --       --    52.0% of core     2026-12-23_placement_guide.rst (diverged)
 gpl_noblock 68be7fb+   global pl. -40.9        --            --     --       --    --                2026-12-23_placement_guide.rst
 lead_l2     fce1936    placement  -65.2        see record    --     --       --    51.8% of core     2026-12-23_placement_guide.rst
