@@ -59,6 +59,50 @@ set electrical [expr {$slew_share < [setting SLEW_MARGIN] / 100.0 || $cap_share 
 puts [format "eco: slew within %.1f%% and capacitance within %.1f%% of their limits" \
   [expr {100 * $slew_share}] [expr {100 * $cap_share}]]
 
+# Clock pins whose slew at SS is over ECO_CLOCK_SLEW_PS, by the net that
+# drives them. Sign-off limits the clock pins' slew to 60 ps at TT. The tree
+# builder can give one leaf buffer a cluster with a far group: in run runF
+# clkbuf_leaf_216_clk_regs at x = 334 um also drove six flops of the store
+# at x = 357 to 360 um, which saw 90 ps at SS and 84.4 ps at TT.
+proc clock_slew_misses {limit} {
+  set misses {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $limit} {
+      dict lappend misses [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  return $misses
+}
+
+# The pins of each such net get a buffer of their own, at their centre and
+# driven from the leaf, so that the leaf's long wire carries one load
+proc split_clock_leaves {misses cell} {
+  set added 0
+  dict for {net pins} $misses {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell $cell -load_pins $pins \
+      -location [list [um [expr {$x / $count}]] [um [expr {$y / $count}]]] \
+      -buffer_name eco_clock_buffer_$added -net_name eco_clock_net_$added
+    puts "eco: $count clock pins of $net moved to eco_clock_buffer_$added"
+    incr added
+  }
+  return $added
+}
+
+set clock_misses [clock_slew_misses [setting CLOCK_SLEW_PS]]
+set clock_pins_over 0
+dict for {net pins} $clock_misses {
+  incr clock_pins_over [llength $pins]
+}
+puts "eco: $clock_pins_over clock pins on [dict size $clock_misses] nets over [setting CLOCK_SLEW_PS] ps of slew"
+
 # Connections and places of every net, to find what the repairs touched
 proc net_signatures {} {
   set signatures {}
@@ -75,7 +119,7 @@ proc net_signatures {} {
 }
 
 set changed {}
-set missed [expr {$setup < 0 || $hold < 0 || $electrical}]
+set missed [expr {$setup < 0 || $hold < 0 || $electrical || $clock_pins_over > 0}]
 if {![setting ENABLE]} {
   puts "eco: off (ECO_ENABLE = 0), the routed database is passed on unchanged"
   set outcome "eco round $round: off"
@@ -95,6 +139,7 @@ if {![setting ENABLE]} {
   # Nets that the repairs touch are estimated from placement (their global
   # routes are no longer whole), and the rest keep their extracted parasitics
   est::set_parasitics_src placement
+  set clock_buffers [split_clock_leaves $clock_misses [setting CLOCK_BUFFER]]
   # The extracted routes of run runE put an egress output 4.5 ps over the
   # 320 ps slew limit in shift mode, where the global routes had met it
   repair_design -slew_margin [setting SLEW_MARGIN] -cap_margin [setting CAP_MARGIN]
@@ -180,7 +225,8 @@ set lines [concat \
   [lmap line $before {string cat "input, extracted: " $line}] \
   [lmap line [slack_lines] {string cat "$after: " $line}] \
   [cell_lines] \
-  [list "nets routed again: [llength $changed]" \
+  [list "clock pins over [setting CLOCK_SLEW_PS] ps of slew at SS: $clock_pins_over" \
+    "nets routed again: [llength $changed]" \
     [format "slew within %.1f%%, capacitance within %.1f%% of their limits" \
       [expr {100 * [sta::max_slew_check_slack_limit]}] [expr {100 * [sta::max_capacitance_check_slack_limit]}]] \
     $outcome]]

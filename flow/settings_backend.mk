@@ -51,6 +51,13 @@ ECO_MAX_BUFFER_PERCENT := 5
 # Repair rounds, each judged on the extraction of the round before; in run
 # runF one round read +11.1 ps on its estimates and -3.0 ps once extracted
 ECO_ROUNDS := 3
+# Clock pins over this slew at SS get a leaf buffer of their own. Sign-off's
+# limit is 60 ps at TT. On run runF's final database the 7,793 register clock
+# pins fell in two groups: 27 pins on 4 leaf nets at 62.9 to 90.1 ps at SS
+# (22 of them over 60 ps at TT, up to 84.4), and the rest at most 50.4 ps at SS
+# and 42.5 ps at TT
+ECO_CLOCK_SLEW_PS := 55
+ECO_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
 # Slew and capacitance margins, percent of the limits, on extracted routes
 ECO_SLEW_MARGIN := 10
 ECO_CAP_MARGIN := 10
