@@ -42,6 +42,23 @@ runE        f089518    routed     -18.4        -0.10         +7.0   0        0  
 runE        f089518    eco        +10.2        0             +10.1  0        0     83,242 cells      2026-12-24_closure.rst
 whole_e     f089518    sign-off   +4.3         0             +10.1  --       0     38,349 um2 die    2026-12-24_closure.rst (FAIL: ir 3.12%)
 whole_e3    7135917    sign-off   +4.6         0             +9.9   --       0     38,349 um2 die    2026-12-24_closure.rst (OPEN: electrical)
+close_a     199720e    placement  +20.1        0             --     --       --    50.5% of core     2026-12-24_closing_run.rst
+close_a     199720e    clock tree +9.1         0             +13.8  --       --    82,558 cells      2026-12-24_closing_run.rst
+close_a     199720e    global rt. -26.0        -0.19         --     0        --    --                2026-12-24_closing_run.rst (stopped)
+runF        3403ceb    placement  +20.1        0             --     --       --    50.5% of core     2026-12-24_closing_run.rst
+runF        3403ceb    clock tree +9.1         0             +13.8  --       --    82,558 cells      2026-12-24_closing_run.rst
+runF        3403ceb    global rt. +7.9         0             +4.8   0        --    83,501 cells      2026-12-24_closing_run.rst
+runF        3403ceb    routed     -40.3        -0.17         +0.6   0        0     83,501 cells      2026-12-24_closing_run.rst (before the ECO)
+runF        fc19203    final      -3.0         -0.003        +9.3   0        0     83,513 cells      2026-12-24_closing_run.rst (ECO read +11.1)
+eco_try     5ab1e85    eco        +11.1        0             +9.3   0        0     83,513 cells      2026-12-24_closing_run.rst (runF's ECO, rounds 2-3)
+whole_f     5ab1e85+   sign-off   +11.1        0             +9.3   --       0     38,349 um2 die    2026-12-24_closing_run.rst (FAIL: clocks)
+runG        655f083    placement  +20.1        0             --     --       --    50.5% of core     2026-12-24_closing_run.rst
+runG        655f083    clock tree +9.1         0             +13.8  --       --    82,558 cells      2026-12-24_closing_run.rst
+runG        655f083    global rt. +7.9         0             +4.8   0        --    83,501 cells      2026-12-24_closing_run.rst
+runG        655f083    routed     -40.3        -0.17         +0.6   0        0     83,501 cells      2026-12-24_closing_run.rst (before the ECO)
+runG        655f083    eco        +11.1        0             +9.3   0        0     83,517 cells      2026-12-24_closing_run.rst (3 rounds)
+whole_g     655f083    sign-off   +11.1        0             +9.3   --       0     38,349 um2 die    2026-12-24_closing_run.rst (PASS)
+release_1_0 655f083    release    +11.1        0             +9.3   --       0     38,349 um2 die    2026-12-24_closing_run.rst (PASS, --release)
 =========== ========== ========== ============ ============= ====== ======== ===== ================= =========================================
 
 The die of run ``lead_l2`` is 382.8 x 99.1 um (core 378.4 x 94.8 um, 35,864 um2)
