@@ -575,3 +575,12 @@ commit      change                                reason
             entries with two lanes)               runs that differed at an SRAM
                                                   address (sign-off run ``whole_c2``)
 =========== ===================================== ===================================
+
+Release
+-------
+
+Release 1.0 is commit ``655f083``, with the RTL of the freeze and the changes
+above. Its layout was built by run ``runG`` and judged by sign-off run
+``whole_g`` and the release run ``release_1_0``, which applies the release
+bars. Both ended with ``SIGNOFF PASS``, with nothing open. The runs' record
+*Closing run: port buffers, ECO rounds, release* gives the figures.
