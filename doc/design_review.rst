@@ -220,13 +220,13 @@ Status of the covering tests and runs
 finding                      result so far
 ============================ ==========================================================
 L1, S1, S2                   bench runs ``errors`` and ``group_rules`` pass (sign-off
-                             run ``whole_e3``, RTL of commit ``d8ca83a``); ``group_rules``
+                             run ``whole_g``, RTL of commit ``d8ca83a``); ``group_rules``
                              drops a malformed symbol 1 on each of the 46 groups in turn
 L2, L3, L4, S4               bench runs ``resets_traffic``, ``resets_alone`` and
                              ``resets_both`` pass; the edge unit bench sweeps each reset
                              over every cycle of a transfer and passes
 L5, O4, S5                   bench run ``workload`` passes bit-exact, ``group_cycles_max``
-                             414 with group 0 counted (``whole_e3``); the store's
+                             414 with group 0 counted (``whole_g``); the store's
                              one-access assertion never fired
 O1                           bench run ``paced`` passes: longest hold-off 184 cycles,
                              before the vector that follows group 45 (bound 240)
@@ -234,17 +234,17 @@ B1, B3, B5, S3               ``flow/check_floorplan.py`` passes on the placement
                              ``runE`` (orientations R0 and MY, grid offsets, halos, pin
                              sides, register-file region at 42%); its global route has
                              no overflow, and its detailed route reaches every SRAM pin
-                             with 0 violations; sign-off ``routing`` passes (run
-                             ``whole_e3``)
+                             with 0 violations; sign-off ``routing`` passes (runs
+                             ``whole_e3`` and ``whole_g``)
 B2                           the power-grid stage's supply check passes on run ``runE``;
                              sign-off ``macros`` and ``grid`` pass on it, and ``ir`` as
-                             given in the README's targets table (run ``whole_e3``)
+                             given in the README's targets table (run ``whole_g``)
 B4, O2                       recorded in the runs (L = 2: 75,753 cells synthesized at
                              ``d8ca83a``, 72,949 placed in run ``runE``; L = 3: 97,725
                              synthesized at ``68be7fb``)
 O3                           as B3
-control mutant 107           survived in sign-off run ``whole_e3`` (19 of 20 control
-                             mutants caught). It ties ``!sram_we[sram]`` high on line
+control mutant 107           survived in sign-off runs ``whole_e3`` and ``whole_g`` (19
+                             of 20 control mutants caught). It ties ``!sram_we[sram]`` high on line
                              145 of the covariance store, so ``read_issued`` is also
                              set in the cycle after a merge write, and ``read_word``
                              then captures that cycle's SRAM read data, which is the
