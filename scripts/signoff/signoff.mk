@@ -16,6 +16,8 @@ XCHECK_NETLIST_FLAGS ?= --controls-only
 SHIFT_DATABASE ?= $(BUILD)/final.odb
 SHIFT_CHAINS ?= $(BUILD)/scan_chains.json
 
+SHIFT_NETLIST ?= $(BUILD)/final.v
+
 # Threshold-voltage shares, one column a stage
 SLVT_DATABASES ?= $(BUILD)/synth.v $(BUILD)/place.odb $(BUILD)/final.odb
 
@@ -23,9 +25,9 @@ SLVT_DATABASES ?= $(BUILD)/synth.v $(BUILD)/place.odb $(BUILD)/final.odb
 REGFILE_DATABASE ?= $(BUILD)/final.odb
 CLOCK_DATABASE ?= $(BUILD)/final.odb
 
-.PHONY: all xcheck scan-shift slvt regfile-report clock-report
+.PHONY: all xcheck scan-shift shift-exceptions slvt regfile-report clock-report
 
-all: xcheck scan-shift slvt regfile-report clock-report
+all: xcheck scan-shift shift-exceptions slvt regfile-report clock-report
 
 xcheck:
 	$(PYTHON) $(SIGNOFF_DIR)/xcheck.py --view $(XCHECK_VIEW)
@@ -35,6 +37,10 @@ endif
 
 scan-shift:
 	$(PYTHON) $(ROOT)/tests/scan/run_shift.py $(SHIFT_DATABASE) $(SHIFT_CHAINS) --work $(BUILD)/scan_shift
+
+# The shift mode's hold exceptions: every crossing capture a scan flop on scan_en
+shift-exceptions:
+	$(PYTHON) $(ROOT)/tests/scan/check_shift_exceptions.py $(SHIFT_NETLIST) --sdc $(ROOT)/constraints/kiska_irc_shift.sdc
 
 slvt:
 	$(PYTHON) $(SIGNOFF_DIR)/slvt_share.py $(SLVT_DATABASES)
