@@ -128,7 +128,8 @@ database that the early sign-off and the floorplan and scan checks judge.
 whole `signoff run signoff/kiska_irc.toml`, and then the project's own scripts
 (`scripts/signoff/signoff.mk`): the four-state reset check in Icarus on the
 RTL and the final netlist, the scan shift through all 16 chains of the routed
-database, the SLVT share by stage, the register-file report, and the clock
+database, the proof of the shift mode's hold exceptions on the final netlist
+(added after release 1.0; it passed on run `runG`'s netlist), the SLVT share by stage, the register-file report, and the clock
 report with insertion delay and skew for each group of sinks.
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`. Other
 targets: `make place` (or any stage: synth, floorplan, pdn, scan, gpl, stitch,
