@@ -1,0 +1,1 @@
+# Scan chains in leaf order
