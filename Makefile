@@ -12,7 +12,7 @@ all: handoff
 
 # Reference model and its data sets
 model:
-	$(PYTHON) -m pytest -q model/test_model.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py tests/flow
 
 cases:
 	$(PYTHON) model/make_cases.py

@@ -22,12 +22,24 @@ timing: $(foreach view,$(TIMING_VIEWS),$(BUILD)/reports/timing_$(view).txt)
 handoff: handoff_check timing
 images: $(BUILD)/images/final.png $(BUILD)/images/congestion.png
 
+# $(call hold_buffers,stage,database before it): hold buffers by the pins
+# where their chains end, added to the stage's summary. A failed count sets
+# the database aside as <stage>_failed.odb, which make would otherwise delete.
+define hold_buffers
+$(OPENROAD_PYTHON) -exit $(FLOW)/scripts/hold_buffers.py $(BUILD)/$(1).odb --stage $(1) \
+  --previous $(2) --output $(BUILD)/reports/$(1).txt \
+  || { mv $(BUILD)/$(1).odb $(BUILD)/$(1)_failed.odb; exit 1; }
+endef
+
 # Clock tree
 $(BUILD)/cts.hash: $(BUILD)/place.odb FORCE
 	$(call stamp,$< $(FLOW)/common.tcl $(FLOW)/report.tcl $(FLOW)/cts.tcl $(FLOW)/cts_sram_clocks.tcl $(FLOW)/scan_reorder.tcl $(FUNC_SDC),$(COMMON) PLACE_SLVT PLACE_CLOCK_WIRE_LAYER $(filter CTS_%,$(.VARIABLES)))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.hash
 	$(call run,cts,$(OPENROAD) $(FLOW)/cts.tcl)
+	$(call hold_buffers,cts,$(BUILD)/place.odb)
+	$(OPENROAD) -python $(FLOW)/check_scan.py $@ --chains $(BUILD)/cts_scan_chains.json \
+	  || { mv $@ $(BUILD)/cts_failed.odb; exit 1; }
 
 # Global routing
 $(BUILD)/grt.hash: $(BUILD)/cts.odb FORCE
@@ -49,6 +61,7 @@ $(BUILD)/eco.hash: $(BUILD)/route.odb FORCE
 
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	$(call run,eco,bash $(FLOW)/eco_rounds.sh $(OPENROAD))
+	$(call hold_buffers,eco,$(BUILD)/route.odb)
 
 # Fill, netlist, DEF and parasitics
 $(BUILD)/final.hash: $(BUILD)/eco.odb FORCE
