@@ -47,6 +47,7 @@ $(BUILD)/grt.hash: $(BUILD)/cts.odb FORCE
 
 $(BUILD)/grt.odb: $(BUILD)/grt.hash
 	$(call run,grt,$(OPENROAD) $(FLOW)/grt.tcl)
+	$(call hold_buffers,grt,$(BUILD)/cts.odb)
 
 # Detailed routing
 $(BUILD)/route.hash: $(BUILD)/grt.odb FORCE

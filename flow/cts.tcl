@@ -74,8 +74,7 @@ set before [slack_lines]
 if {[setting REPAIR_SETUP]} {
   repair_timing -setup -setup_margin [setting SETUP_MARGIN_PS] -repair_tns 100 -verbose
 }
-repair_timing -hold -hold_margin [setting HOLD_MARGIN_PS] \
-  -max_buffer_percent [setting MAX_BUFFER_PERCENT] -verbose
+set hold_buffers [repair_hold [setting HOLD_MARGIN_PS] [setting SCAN_HOLD_MARGIN_PS] [setting MAX_BUFFER_PERCENT]]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -88,7 +87,7 @@ set lines [concat \
   [slack_lines] \
   [clock_lines $reports/cts_clock.rpt] \
   [cell_lines] \
-  [list [format "hold buffers: %d" [rsz::hold_buffer_count]]]]
+  [list [format "hold buffers: %d, then %d in the pass at the scan inputs" {*}$hold_buffers]]]
 write_summary $reports/cts.txt $lines
 
 write_db $build/cts.odb

@@ -89,8 +89,7 @@ estimate_parasitics -global_routing
 if {[setting REPAIR_SETUP]} {
   repair_timing -setup -setup_margin [setting SETUP_MARGIN_PS] -repair_tns 100 -verbose
 }
-repair_timing -hold -hold_margin [setting HOLD_MARGIN_PS] \
-  -max_buffer_percent [setting MAX_BUFFER_PERCENT] -verbose
+repair_hold [setting HOLD_MARGIN_PS] [setting SCAN_HOLD_MARGIN_PS] [setting MAX_BUFFER_PERCENT]
 global_route -start_incremental
 detailed_placement
 route_or_stop repair_timing -end_incremental

@@ -97,3 +97,27 @@ proc cell_lines {} {
   }
   return [list [format "cells: %d standard cells, %.1f um2, slvt %.1f%%" $cells $area [expr {100.0 * $slvt / max($cells, 1)}]]]
 }
+
+# Hold repair with its own margin at the scan inputs. A scan link reaches its
+# capture flop with only the launch's clock-to-output and a short wire, so the
+# common margin would buffer nearly every link. The scan inputs sit out the
+# first pass under a false path and are repaired in a second pass to their
+# own margin.
+proc repair_hold {margin scan_margin max_percent} {
+  set scan_inputs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend scan_inputs [get_pins [$inst getName]/SI]
+    }
+  }
+  set_false_path -hold -to $scan_inputs
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $max_percent -verbose
+  set added [rsz::hold_buffer_count]
+  unset_path_exceptions -hold -to $scan_inputs
+  set worst [tcl::mathfunc::min {*}[lmap pin $scan_inputs {get_property $pin slack_min}]]
+  if {![string is double -strict $worst] || $worst > 1e6} {
+    stage_fail "scan inputs still unconstrained for hold after the first pass ($worst)"
+  }
+  repair_timing -hold -hold_margin $scan_margin -max_buffer_percent $max_percent -verbose
+  return [list $added [rsz::hold_buffer_count]]
+}

@@ -12,6 +12,11 @@ CTS_NDR := root_only
 CTS_REPAIR_SETUP := 1
 CTS_SETUP_MARGIN_PS := 10
 CTS_HOLD_MARGIN_PS := 20
+# Scan inputs get their own hold margin. On release 1.0's routed database
+# (run runG), scan inputs whose placement-estimate hold slack at FF was under
+# 30 ps read at most 10.7 ps worse once extracted (4,117 pins, 8.5 ps at the
+# 0.1 percentile), so a 12 ps margin leaves them met at sign-off.
+CTS_SCAN_HOLD_MARGIN_PS := 12
 CTS_MAX_BUFFER_PERCENT := 30
 
 # Global routing: signals and clocks on M2 to M7, M1 for pin access only,
@@ -29,6 +34,7 @@ GRT_REPAIR_SETUP := 1
 GRT_SLVT := 1
 GRT_SETUP_MARGIN_PS := 10
 GRT_HOLD_MARGIN_PS := 20
+GRT_SCAN_HOLD_MARGIN_PS := 12
 GRT_MAX_BUFFER_PERCENT := 30
 GRT_WNS_LIMIT_PS := -100
 # Slew and capacitance repair margins, percent of the limits

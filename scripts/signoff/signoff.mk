@@ -14,7 +14,7 @@ XCHECK_NETLIST_FLAGS ?= --controls-only
 
 # Scan shift through every chain of the routed design
 SHIFT_DATABASE ?= $(BUILD)/final.odb
-SHIFT_CHAINS ?= $(BUILD)/scan_chains.json
+SHIFT_CHAINS ?= $(BUILD)/cts_scan_chains.json
 
 SHIFT_NETLIST ?= $(BUILD)/final.v
 
