@@ -53,8 +53,15 @@ def only_term(inst, output):
     return terms[0]
 
 
-def end_class(term):
-    master = term.getInst().getMaster()
+# Repair's own buffers and inverters between a hold chain and its end are
+# looked through, so that a chain ending at an inverter ahead of an SRAM's
+# write data counts as an SRAM input
+REPEATER = re.compile(r"^(BUF|INV|HB)")
+
+
+def end_class(term, holds, seen=None):
+    inst = term.getInst()
+    master = inst.getMaster()
     pin = term.getMTerm().getName()
     if FLOP.match(master.getName()) and pin == "SI":
         return 0
@@ -62,7 +69,17 @@ def end_class(term):
         return 1
     if FLOP.match(master.getName()) and pin == "D":
         return 2
-    return 3
+    if not REPEATER.match(master.getName()) or inst.getName() in holds:
+        return 3
+    seen = seen if seen is not None else set()
+    if inst.getName() in seen:
+        return 3
+    seen.add(inst.getName())
+    net = only_term(inst, output=True).getNet()
+    if net is None:
+        return 3
+    classes = [end_class(load, holds, seen) for load in net.getITerms() if load.isInputSignal()]
+    return min(classes, default=3)
 
 
 def summary(label, stage, buffers, chains, counts, mixed):
@@ -117,7 +134,7 @@ for name, (_, net) in holds.items():
     ports = [port for port in net.getBTerms() if port.getIoType() in ("OUTPUT", "INOUT")]
     if not pins and not ports and not children[name]:
         fail(f"{name} drives {net.getName()}, which has no loads")
-    classes = [end_class(term) for term in pins] + [3] * len(ports)
+    classes = [end_class(term, holds) for term in pins] + [3] * len(ports)
     ends[name] = min(classes, default=None)
     others[name] = any(kind != 0 for kind in classes)
 

@@ -67,6 +67,13 @@ def build(variant):
     design.chain(design.launch(), ["hold4", "hold5"], [(ram, "wd_in[0]")])
     design.chain(design.launch(), ["u_store/hold6"], [(ram, "wd_in[1]"), (cell("DFFHQNx1_ASAP7_75t_R", "flop_c"), "D")])
 
+    # SRAM input behind an inverter of the timing repair
+    inverter = cell("INVx1_ASAP7_75t_R", "u_store/rebuffer1")
+    design.chain(design.launch(), ["hold18"], [(inverter, "A")])
+    inverter_net = design.net()
+    inverter.findITerm("Y").connect(inverter_net)
+    ram.findITerm("wd_in[2]").connect(inverter_net)
+
     # Register D, one buffer of which is new at this stage
     names = ["hold7", "hold8", "hold9"] if variant != "previous" else ["hold7", "hold8"]
     design.chain(design.launch(), names, [(cell("SDFHx1_ASAP7_75t_R", "scan_d"), "D")])
