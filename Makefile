@@ -13,6 +13,7 @@ all: handoff
 # Reference model and its data sets
 model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py tests/flow
+	$(PYTHON) tests/clock/test_clock_report.py
 
 cases:
 	$(PYTHON) model/make_cases.py

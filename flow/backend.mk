@@ -33,7 +33,7 @@ endef
 
 # Clock tree
 $(BUILD)/cts.hash: $(BUILD)/place.odb FORCE
-	$(call stamp,$< $(FLOW)/common.tcl $(FLOW)/report.tcl $(FLOW)/cts.tcl $(FLOW)/cts_sram_clocks.tcl $(FLOW)/scan_reorder.tcl $(FUNC_SDC),$(COMMON) PLACE_SLVT PLACE_CLOCK_WIRE_LAYER $(filter CTS_%,$(.VARIABLES)))
+	$(call stamp,$< $(FLOW)/common.tcl $(FLOW)/report.tcl $(FLOW)/cts.tcl $(FLOW)/cts_balance.tcl $(FLOW)/cts_sram_clocks.tcl $(FLOW)/scan_reorder.tcl $(FUNC_SDC),$(COMMON) PLACE_SLVT PLACE_CLOCK_WIRE_LAYER $(filter CTS_%,$(.VARIABLES)))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.hash
 	$(call run,cts,$(OPENROAD) $(FLOW)/cts.tcl)

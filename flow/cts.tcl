@@ -44,6 +44,19 @@ if {[setting BALANCE_LEVELS]} {
 }
 clock_tree_synthesis {*}$options -sink_clustering_enable -repair_clock_nets
 
+# Clock entry trim: the first buffer after the clk port drives the wire to
+# the trunk. A larger cell there takes back part of the delay that the SRAM
+# taps add to the register mean, which the top is balanced to.
+set entry_net [[$block findBTerm clk] getNet]
+foreach iterm [$entry_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+    puts "clock entry: [$inst getName] from [[$inst getMaster] getName] to [setting ENTRY_BUFFER]"
+    $inst swapMaster [[ord::get_db] findMaster [setting ENTRY_BUFFER]]
+  }
+}
+
+source $::env(FLOW_DIR)/cts_balance.tcl
 source $::env(FLOW_DIR)/cts_sram_clocks.tcl
 source $::env(FLOW_DIR)/scan_reorder.tcl
 
@@ -86,6 +99,7 @@ set lines [concat \
   [lmap line $before {string cat "before repair, " $line}] \
   [slack_lines] \
   [clock_lines $reports/cts_clock.rpt] \
+  [sram_clock_lines] \
   [cell_lines] \
   [list [format "hold buffers: %d, then %d in the pass at the scan inputs" {*}$hold_buffers]]]
 write_summary $reports/cts.txt $lines

@@ -9,6 +9,12 @@ CTS_CLUSTER_SIZE := 20
 CTS_CLUSTER_DIAMETER := 25
 CTS_BALANCE_LEVELS := 0
 CTS_NDR := root_only
+# After the tree: leaves whose input runs this much behind the median get a
+# branch buffer of their own, and gated registers this much ahead of the
+# clock's mean get a buffer ahead of their gate (ps, at SS)
+CTS_LATE_LEAF_PS := 10
+CTS_EARLY_GATE_PS := 10
+CTS_ENTRY_BUFFER := BUFx12f_ASAP7_75t_L
 CTS_REPAIR_SETUP := 1
 CTS_SETUP_MARGIN_PS := 10
 CTS_HOLD_MARGIN_PS := 20
@@ -18,6 +24,19 @@ CTS_HOLD_MARGIN_PS := 20
 # 0.1 percentile), so a 12 ps margin leaves them met at sign-off.
 CTS_SCAN_HOLD_MARGIN_PS := 12
 CTS_MAX_BUFFER_PERCENT := 30
+# SRAM clocks: each SRAM's clock taps the register tree at the lowest branch
+# where the SRAM leads its launching registers' mean by 55 ps at FF, at most
+# 5 levels above the leaves, through a small buffer on the branch and a large
+# one beside the macro. The FF hold sum into an SRAM is 55 ps of derated
+# hold, 8 ps of uncertainty and the 20 ps repair margin, less about 20 ps of
+# minimum clock-to-output and wire and plus a few ps of common path lost on
+# the higher tap, so a 55 ps lead leaves hold buffers only on the earliest
+# launches.
+CTS_SRAM_BUFFER := BUFx12f_ASAP7_75t_L
+# The tap on the branch is small, to keep its load off the register tree
+CTS_SRAM_TAP_BUFFER := BUFx4f_ASAP7_75t_L
+CTS_SRAM_LEAD_PS := 55
+CTS_SRAM_MAX_LEVEL := 5
 
 # Global routing: signals and clocks on M2 to M7, M1 for pin access only,
 # and M8 and M9 left to the power grid

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Utilization, clock insertion delay and skew of kiska_irc at SS, TT and FF"""
+"""Utilization, clock insertion delay and skew, and the SRAM clocks, of kiska_irc at SS, TT and FF"""
 
 import argparse
 import re
@@ -13,6 +13,12 @@ import timing_session  # noqa: E402
 
 NAME = "clock_report"
 CORNERS = ["ss", "tt", "ff"]
+
+# Sign-off limit on the SRAM clock pins' slew, at TT
+SRAM_SLEW_CORNER = "tt"
+
+# Release 1.0's clk register mean at sign-off, in ps
+REFERENCE_MEAN = {"ss": 366.8, "ff": 230.0}
 
 # The latency of a register is the one the func SDC's port budgets use: its
 # active edge, midway between early and late, with the SRAM clock pins and
@@ -80,6 +86,36 @@ if {[namespace exists ::clock_arrival]} {
     dict for {clock corners} $found {
       dict for {corner time} $corners {
         puts "MACRO\t$clock\t$corner\t$label/clk\t[expr {$time * 1e12}]"
+      }
+    }
+
+    # Worst slew of either edge at each corner, from the tags' corner names
+    set slews {}
+    foreach edge {rise fall} {
+      set paths [$vertex path_iterator $edge max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) } [$path tag] -> corner]} continue
+        set slew [expr {[$path slew] * 1e12}]
+        if {![dict exists $slews $corner] || $slew > [dict get $slews $corner]} {
+          dict set slews $corner $slew
+        }
+      }
+      $paths finish
+    }
+    dict for {corner slew} $slews {
+      puts "MACRO_SLEW\t$corner\t$label/clk\t$slew"
+    }
+
+    # Registers whose outputs reach the SRAM's inputs
+    set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+    foreach pin [get_fanin -to $inputs -flat -startpoints_only] {
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin eq "NULL" || ![[[$db_pin getInst] getMaster] isSequential]} continue
+      dict for {clock corners} [::clock_arrival::at_vertex [lindex [sta::Pin_vertices $pin] 0] rise] {
+        dict for {corner time} $corners {
+          puts "LAUNCH\t$clock\t$corner\t$label/clk\t[expr {$time * 1e12}]"
+        }
       }
     }
   }
@@ -201,6 +237,59 @@ def group_latencies(text, lanes):
     return found, names, problems
 
 
+def sram_clocks(text, macros, slew_limit):
+    """Rows of slew and lead per SRAM clock pin, and the problems that make the report fail
+
+    The lead E is the clk register mean less the SRAM's arrival, and the same
+    against the mean of the registers that launch into the SRAM."""
+    problems = []
+    means = {corner: float(mean) for clock, corner, _, _, _, mean in timing_session.records(text, "LATENCY")
+             if clock == "clk"}
+    arrivals = {(pin, corner): float(time) for clock, corner, pin, time in timing_session.records(text, "MACRO")
+                if clock == "clk"}
+    slews = {(pin, corner): float(slew) for corner, pin, slew in timing_session.records(text, "MACRO_SLEW")}
+    launches = {}
+    for clock, corner, pin, time in timing_session.records(text, "LAUNCH"):
+        if clock == "clk":
+            launches.setdefault((pin, corner), []).append(float(time))
+    pins = sorted({pin for pin, _ in arrivals} | {pin for pin, _ in slews})
+    if len(pins) != macros:
+        problems.append(f"{len(pins)} SRAM clock pins measured for {macros} macros")
+    rows = []
+    for pin in pins:
+        slew = slews.get((pin, SRAM_SLEW_CORNER))
+        if slew is None:
+            problems.append(f"{pin} has no slew at {SRAM_SLEW_CORNER.upper()}")
+        elif slew > slew_limit:
+            problems.append(f"{pin} slew {slew:.1f} ps at {SRAM_SLEW_CORNER.upper()} is over {slew_limit:g} ps")
+        leads = []
+        for corner in CORNERS:
+            arrival = arrivals.get((pin, corner))
+            launch = launches.get((pin, corner))
+            if arrival is None or corner not in means or not launch:
+                problems.append(f"{pin} has no lead at {corner.upper()}")
+                leads.append("-")
+                continue
+            leads.append(f"{means[corner] - arrival:.1f} / {sum(launch) / len(launch) - arrival:.1f}")
+        rows.append((pin, "-" if slew is None else f"{slew:.1f}", *leads))
+    return rows, problems
+
+
+def mean_moves(text, limit):
+    """Lines comparing the clk register mean with release 1.0's, flagged past the limit"""
+    lines = []
+    means = {corner: float(mean) for clock, corner, _, _, _, mean in timing_session.records(text, "LATENCY")
+             if clock == "clk"}
+    for corner, reference in REFERENCE_MEAN.items():
+        if corner not in means:
+            raise CheckError(f"no clk register mean at {corner.upper()}")
+        move = means[corner] - reference
+        flag = f", FLAG: more than {limit:g} ps" if abs(move) > limit else ""
+        lines.append(f"The clk register mean at {corner.upper()} is {means[corner]:.1f} ps, "
+                     f"{move:+.1f} ps from release 1.0's {reference:.1f} ps{flag}.")
+    return lines
+
+
 def rst_table(headings, rows):
     widths = [max(len(str(row[column])) for row in rows + [headings]) for column in range(len(headings))]
     rule = " ".join("=" * width for width in widths)
@@ -218,14 +307,20 @@ def parse_arguments():
                     "corner (SS, TT, FF), the minimum, maximum and mean insertion delay at the "
                     "register clock pins and the skew between them, then the same per group of sinks "
                     "(the register file's gated entries, the SRAM clock pins, each unit's registers), "
-                    "from a post-CTS or routed database. Fails when a group is empty or not "
-                    "measured. Uses final_<corner>.spef beside the database (final_slow.spef for "
+                    "from a post-CTS or routed database. Gives each SRAM clock pin's slew at TT and its "
+                    "lead on the registers at each corner, and the clk register mean against release "
+                    "1.0's. Fails when a group is empty or not measured, or an SRAM clock pin's slew is "
+                    "over its limit or not measured. Uses final_<corner>.spef beside the database (final_slow.spef for "
                     "SS, final_fast.spef for FF, and one of them for TT, since the kit has one set "
                     "of extraction rules), else estimated parasitics. Fails without a clock tree.")
     parser.add_argument("database", type=Path, nargs="?", default=ROOT / "build" / "flow" / "final.odb",
                         help="post-CTS or routed database (default build/flow/final.odb)")
     for corner in CORNERS:
         parser.add_argument(f"--spef-{corner}", type=Path, help=f"{corner.upper()} parasitics")
+    parser.add_argument("--sram-slew-limit", type=float, default=60.0,
+                        help="limit on the SRAM clock pins' slew at TT, ps (default 60)")
+    parser.add_argument("--mean-move-limit", type=float, default=5.0,
+                        help="move of the clk register mean from release 1.0 that is flagged, ps (default 5)")
     parser.add_argument("--output", type=Path, default=ROOT / "build" / "scripts" / "clock_report.rst")
     parser.add_argument("--threads", type=int, default=4)
     return parser.parse_args()
@@ -309,6 +404,16 @@ def main():
         report += ["", "By group of sinks, the register file's gated entries are the registers below "
                    f"its {gate_count} clock gates, the SRAM clock pins are taken on their active edge, "
                    "and the other registers are grouped by instance name.", ""] + group_table
+    sram_rows, sram_problems = sram_clocks(text, int(macros), arguments.sram_slew_limit)
+    if sram_rows:
+        report += ["", f"Each SRAM clock pin's slew is the worst edge at TT, against a limit of "
+                   f"{arguments.sram_slew_limit:g} ps. Its lead is the clk register mean less the pin's "
+                   "arrival, then the same against the mean of the registers that launch into the SRAM, "
+                   "so a positive lead clocks the SRAM early.", ""]
+        report += rst_table(("SRAM clock pin", "slew TT (ps)", "lead SS (ps)", "lead TT (ps)", "lead FF (ps)"),
+                            sram_rows)
+    if rows:
+        report += [""] + mean_moves(text, arguments.mean_move_limit)
     if parasitics != "spef":
         report += ["", "These figures are estimates: the database has no extracted parasitics."]
     arguments.output.parent.mkdir(parents=True, exist_ok=True)
@@ -323,8 +428,8 @@ def main():
               if (clock, corner) not in measured]
     if absent:
         raise CheckError(f"no register latency for {', '.join(absent)}")
-    if group_problems:
-        raise CheckError("; ".join(group_problems))
+    if group_problems or sram_problems:
+        raise CheckError("; ".join(group_problems + sram_problems))
 
 
 if __name__ == "__main__":
