@@ -64,9 +64,12 @@ puts [format "eco: slew within %.1f%% and capacitance within %.1f%% of their lim
 # builder can give one leaf buffer a cluster with a far group: in run runF
 # clkbuf_leaf_216_clk_regs at x = 334 um also drove six flops of the store
 # at x = 357 to 360 um, which saw 90 ps at SS and 84.4 ps at TT.
+# The SRAM clock pins come back from all_registers too. They are left out:
+# a buffer added there would take from the lead their tap was chosen for.
 proc clock_slew_misses {limit} {
   set misses {}
   foreach pin [all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
     if {[get_property $pin slew_max] > $limit} {
       dict lappend misses [get_full_name [get_nets -of_objects $pin]] $pin
     }
@@ -90,7 +93,7 @@ proc split_clock_leaves {misses cell} {
     insert_buffer -buffer_cell $cell -load_pins $pins \
       -location [list [um [expr {$x / $count}]] [um [expr {$y / $count}]]] \
       -buffer_name eco_clock_buffer_$added -net_name eco_clock_net_$added
-    puts "eco: $count clock pins of $net moved to eco_clock_buffer_$added"
+    puts "eco: $count clock pins of $net moved to a buffer of their own"
     incr added
   }
   return $added
@@ -103,15 +106,56 @@ dict for {net pins} $clock_misses {
 }
 puts "eco: $clock_pins_over clock pins on [dict size $clock_misses] nets over [setting CLOCK_SLEW_PS] ps of slew"
 
-# Connections and places of every net, to find what the repairs touched
-proc net_signatures {} {
+# Masters by their shapes on routing and cut layers. The R, L and SL
+# variants of a cell differ only in their implant layers, so a threshold swap
+# leaves every wire legal and its nets need no routing.
+proc master_shapes {} {
+  set classes {}
+  set first {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set shapes [list [$master getWidth] [$master getHeight]]
+      foreach mterm [$master getMTerms] {
+        set boxes {}
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            lappend boxes [box_shape $box]
+          }
+        }
+        lappend shapes [list [$mterm getName] [lsort $boxes]]
+      }
+      set obstructions {}
+      foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] ni {ROUTING CUT}} continue
+        lappend obstructions [box_shape $box]
+      }
+      set shapes [list [lsort -index 0 $shapes] [lsort $obstructions]]
+      if {![dict exists $first $shapes]} {
+        dict set first $shapes [$master getName]
+      }
+      dict set classes [$master getName] [dict get $first $shapes]
+    }
+  }
+  return $classes
+}
+
+proc box_shape {box} {
+  set layer [$box getTechLayer]
+  set name [expr {$layer eq "NULL" ? "via" : [$layer getName]}]
+  return [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Connections, places and pin shapes of every net, to find what the repairs
+# touched
+proc net_signatures {classes} {
   set signatures {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]@[[$inst getMaster] getName]"
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]@[$inst getOrient]@[dict get $classes [[$inst getMaster] getName]]"
     }
     dict set signatures [$net getName] [lsort $pins]
   }
@@ -131,7 +175,8 @@ if {![setting ENABLE]} {
   file copy -force $input_odb $output_odb
   file copy -force $input_spef $output_spef
 } elseif {$missed} {
-  set old [net_signatures]
+  set classes [master_shapes]
+  set old [net_signatures $classes]
   # The repairs work on the extracted parasitics. The global routes'
   # estimate read -80 ps where extraction read -34 ps (run runC), on other
   # endpoints, so repairs against it went to the wrong paths.
@@ -152,15 +197,14 @@ if {![setting ENABLE]} {
       -setup_margin [setting SETUP_MARGIN_PS] -repair_tns 100 \
       -max_buffer_percent [setting MAX_BUFFER_PERCENT] -verbose
   }
-  repair_timing -hold -hold_margin [setting HOLD_MARGIN_PS] \
-    -max_buffer_percent [setting MAX_BUFFER_PERCENT] -verbose
+  repair_hold [setting HOLD_MARGIN_PS] [setting SCAN_HOLD_MARGIN_PS] [setting MAX_BUFFER_PERCENT]
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
 
   # Wires of every net whose pins changed or moved go, so that the router
   # connects them afresh
-  set new [net_signatures]
+  set new [net_signatures $classes]
   dict for {name pins} $new {
     if {[dict exists $old $name] && [dict get $old $name] eq $pins} continue
     set net [$block findNet $name]
@@ -172,22 +216,40 @@ if {![setting ENABLE]} {
   }
   puts "eco: [llength $changed] nets to route again"
 
-  detailed_route \
-    -output_drc $reports/eco_round${round}_drc.rpt \
-    -droute_end_iter $::env(DRT_END_ITERATION) \
-    -verbose 1
-
+  file delete -force $reports/eco_round${round}_drc.rpt
   set violations 0
-  if {[file exists $reports/eco_round${round}_drc.rpt]} {
-    set channel [open $reports/eco_round${round}_drc.rpt]
-    while {[gets $channel line] >= 0} {
-      if {[string match "violation type:*" [string trim $line]]} {
-        incr violations
+  if {[llength $changed] > 0} {
+    # Only the nets without wires are routed, in one pass over the die that
+    # leaves every other wire alone (ripup mode 3). The later passes rip up
+    # and reroute where violations lie. The router's own schedule makes three
+    # such whole-die passes before its repair passes, 12 minutes and 30 GB
+    # each on run runG's round of 4 nets. Where the short schedule leaves
+    # violations, the router's own schedule runs on its result.
+    detailed_route -single_step_dr \
+      -output_drc $reports/eco_round${round}_drc.rpt \
+      -verbose 1
+    drt::step_dr 7 0 3 8 0 8 0.95 3 1
+    set iteration 1
+    foreach {drc_cost marker_cost fixed_cost} {8 32 16 16 32 24 32 32 80 64 64 80} {
+      foreach offset {0 -1 -2 -3 -4 -5 -6} {
+        if {[detailed_route_num_drvs] == 0 || $iteration >= $::env(DRT_END_ITERATION)} break
+        drt::step_dr 7 $offset 8 $drc_cost $marker_cost $fixed_cost 0.95 0 0
+        incr iteration
       }
     }
-    close $channel
+    drt::step_end
+    set violations [detailed_route_num_drvs]
+    puts "eco: $violations violations after $iteration routing passes over the touched nets"
+    if {$violations != 0} {
+      detailed_route \
+        -output_drc $reports/eco_round${round}_drc.rpt \
+        -droute_end_iter $::env(DRT_END_ITERATION) \
+        -verbose 1
+      set violations [detailed_route_num_drvs]
+      puts "eco: $violations violations after the router's own schedule"
+    }
   }
-  if {$violations > 0 || ![design_is_routed -verbose]} {
+  if {$violations != 0 || ![design_is_routed -verbose]} {
     write_db $build/eco_failed.odb
     stage_fail "the eco's routing left $violations violations or open nets"
   }

@@ -72,6 +72,11 @@ ECO_ENABLE := 1
 ECO_SLVT := 1
 ECO_SETUP_MARGIN_PS := 10
 ECO_HOLD_MARGIN_PS := 10
+# Scan inputs come to the ECO at 12 ps or more on estimates. Their own 5 ps
+# covers the 4 ps by which sign-off read hold worse than this extraction, and
+# the common 10 ps would buffer again the links that extraction moved by a
+# few ps.
+ECO_SCAN_HOLD_MARGIN_PS := 5
 ECO_MAX_BUFFER_PERCENT := 5
 # Repair rounds, each judged on the extraction of the round before; in run
 # runF one round read +11.1 ps on its estimates and -3.0 ps once extracted
