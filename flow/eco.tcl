@@ -69,7 +69,7 @@ puts [format "eco: slew within %.1f%% and capacitance within %.1f%% of their lim
 proc clock_slew_misses {limit} {
   set misses {}
   foreach pin [all_registers -clock_pins] {
-    if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
     if {[get_property $pin slew_max] > $limit} {
       dict lappend misses [get_full_name [get_nets -of_objects $pin]] $pin
     }
