@@ -3,7 +3,8 @@ Kiska-IRC design review
 =========================
 
 The plan was reviewed twice, each time by reading it against the
-requirements and working concrete cases through it. Every finding is listed
+requirements and working concrete cases through it, and its clock schedule
+once more after release 1.0. Every finding is listed
 here with its failing case, its severity, the fix (or the reason for none) and
 the test or run that covers it. The status column says whether that test has
 run on the design and what it showed.
@@ -213,6 +214,61 @@ Second review
        timing).
      - bench run ``workload``
 
+Clock schedule review
+=====================
+
+This review read the plan for release 1.1 against the hold buffers and
+clock figures of release 1.0 (run ``runG``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The SRAMs' early clock was one figure, but a tap in the tree leads by
+       a share of the tree's delay, so 80 ps at SS is about 50 ps at FF,
+       where hold is repaired. The worst FF hold path of release 1.0, into
+       write data bit 92 of ingress SRAM 1, would still be buffered.
+     - high
+     - The lead is stated at SS, TT and FF, and the tap is chosen from the
+       FF hold sum (SRAM hold, uncertainty and the repair margin, less the
+       launch's minimum delay and the common path lost). Setup into the
+       SRAMs is checked against the latest launching register.
+     - the four sums of each SRAM in the tree stage's summary, and the
+       hold buffers at SRAM inputs counted after the tree
+   * - R2
+     - Most hold buffers were not at SRAM pins. Of the 8,317 that the tree
+       stage added, about three quarters ended at scan inputs of chain
+       links stitched before the tree, whose links mostly cross leaves.
+     - high
+     - Chains are re-ordered by leaf after the tree, links between leaves
+       running from the later leaf to the earlier one. The spread target is
+       stated at FF as well.
+     - the count by chain end at the tree, global-route and ECO stages; the
+       scan check and the shift test on the new order
+   * - R3
+     - A rebuilt tree moves the mean arrival that the top is balanced to
+       (366.8 ps at SS, 230.0 ps at FF). The block's own sign-off measures
+       against its new mean and can't see the top's loss.
+     - high
+     - The mean stays within 5 ps of release 1.0's, trimmed at the clock
+       entry, or the release is handed off as an interface change.
+     - the clock report's comparison with release 1.0, and the README
+   * - R4
+     - No check held the SRAM clock pins to the clock limits. Sign-off's
+       clock-slew check counts register pins only, and the ECO's clock-slew
+       step could put a buffer on an SRAM clock after its lead was chosen.
+     - medium
+     - The clock report gives each SRAM clock pin's slew at TT against
+       60 ps and its lead at SS, TT and FF. The ECO's clock-slew step
+       leaves the SRAM clock nets alone.
+     - the clock report in ``make signoff``, seen to fail on a bad input
+
 Status of the covering tests and runs
 =====================================
 
@@ -275,4 +331,25 @@ control mutant 107           survived in sign-off runs ``whole_e3`` and ``whole_
                              low. Within the RTL only an internal assertion
                              (``read_word`` unchanged in the cycle after a merge write)
                              would catch it.
+R1                           the tree stage of run ``runH`` gives each SRAM's lead and
+                             its four sums on estimates: leads of 29 to 58 ps at FF and
+                             48 to 89 ps at SS, write setup at SS at least 11.1 ps
+                             after repair; 169 hold buffers at SRAM inputs after the
+                             tree, against 150 (missed). The sums on extracted
+                             parasitics and the lead at TT are not yet measured
+R2                           run ``runH`` counts 125 hold buffers at scan inputs after
+                             the tree (6,256 in release 1.0, rebuilt as run ``r10``);
+                             the tree stage's scan check passes on the new order (16
+                             chains of 486 to 487 flops, one lockup latch). The shift
+                             test on a routed 1.1 database has not run yet
+R3                           on the tree's estimate the ``clk`` mean is 1.7 ps later
+                             at SS and 3.6 ps at FF than release 1.0's tree (run
+                             ``runH`` against ``r10``). The clock report's comparison
+                             on extracted parasitics has not run on 1.1 yet
+R4                           the clock report's SRAM rows fail on a slew over the
+                             limit, a missing pin, a missing slew or lead and a
+                             missing mean (``tests/clock``, run by ``make model``); the
+                             ECO's clock-slew step left the SRAM clock nets alone in
+                             run ``runH`` (25 register clock pins split, none at an
+                             SRAM). The report has not run on a routed 1.1 database
 ============================ ==========================================================

@@ -59,6 +59,15 @@ runG        655f083    routed     -40.3        -0.17         +0.6   0        0  
 runG        655f083    eco        +11.1        0             +9.3   0        0     83,517 cells      2026-12-24_closing_run.rst (3 rounds)
 whole_g     655f083    sign-off   +11.1        0             +9.3   --       0     38,349 um2 die    2026-12-24_closing_run.rst (PASS)
 release_1_0 655f083    release    +11.1        0             +9.3   --       0     38,349 um2 die    2026-12-24_closing_run.rst (PASS, --release)
+r10         655f083    clock tree +9.1         0             +13.8  --       --    82,558 cells      2026-12-25_clock_schedule.rst (1.0 rebuilt)
+r10         655f083    global rt. +7.9         0             +4.8   0        --    83,501 cells      2026-12-25_run_h.rst (1.0 rebuilt)
+dev_a       d39b932    clock tree +7.9         0             +10.5  --       --    77,933 cells      2026-12-25_clock_schedule.rst
+dev_a       d39b932    global rt. +10.1        0             +12.0  0        --    78,315 cells      2026-12-25_clock_schedule.rst
+dev_d       d39b932+   clock tree +5.5         0             +10.4  --       --    75,434 cells      2026-12-25_clock_schedule.rst
+dev_e       e3aea6e    clock tree +7.8         0             +10.4  --       --    75,615 cells      2026-12-25_clock_schedule.rst
+runH        5568409    clock tree +7.8         0             +10.4  --       --    75,615 cells      2026-12-25_run_h.rst
+runH        5568409    global rt. +4.7         0             +11.9  0        --    76,057 cells      2026-12-25_run_h.rst
+runH        5568409    routed     -18.2        -0.09         +5.1   0        0     76,057 cells      2026-12-25_run_h.rst (before the ECO)
 =========== ========== ========== ============ ============= ====== ======== ===== ================= =========================================
 
 The die of run ``lead_l2`` is 382.8 x 99.1 um (core 378.4 x 94.8 um, 35,864 um2)

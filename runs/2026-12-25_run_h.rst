@@ -1,0 +1,102 @@
+=============================================
+Run runH: the first build of the 1.1 schedule
+=============================================
+
+Run ``runH`` was meant as release 1.1: a clone of commit ``5568409`` with an
+empty ``build/``, built with ``make signoff SIGNOFF_ARGS=--record`` at 8
+threads. It stopped at the start of the ECO stage::
+
+    Error: eco.tcl, 102 invalid bareword "isBlock"
+
+The clock-slew step's test for SRAM clock pins, new at that commit, had one
+bracket short, and no earlier run had reached the ECO with it. Commit
+``e3a917e`` mends that line only. The clone was moved to it and ``make
+signoff`` went on from the ECO stage, whose stamp had changed, so every stage
+up to detailed routing is ``5568409``'s and the ECO and everything after it
+are ``e3a917e``'s. That is the kind of build that release 1.1 must not be,
+so ``runH`` is a development run, and release 1.1 needs a build of one
+commit from the start.
+
+Stages
+------
+
+``runH`` against the rebuild of release 1.0's commit ``655f083`` (run
+``r10``, 4 threads, which gave the same tree and global route as ``runG``).
+Slack is the stage's own, at SS for setup and FF for hold, in ps; the clock
+figures at these stages are estimates.
+
+=============================== ============== ==============
+figure                          release 1.0    ``runH``
+=============================== ============== ==============
+cells after the tree            82,558         75,615
+hold buffers after the tree     8,317          1,313
+scan-input chains               6,256          125
+SRAM-input chains               703            169
+register-D chains               365            353
+other-gate chains               993            666
+tree stage setup / hold         +9.1 / +13.8   +7.8 / +10.4
+tree stage time                 242 s          704 s
+``clk`` spread at the tree, SS  63.3           35.2
+``clk`` spread at the tree, FF  53.8           33.9
+``clk`` mean at the tree, SS    380.4          382.1
+``clk`` mean at the tree, FF    233.4          237.0
+cells after global routing      83,501         76,057
+hold buffers added there        769            263
+global-route setup / hold       +7.9 / +4.8    +4.7 / +11.9
+``clk`` spread at global route  97.5 / 85.2    100.1 / 95.7
+``clk`` mean at global route    411.8 / 257.4  414.2 / 262.6
+detailed routing                3,191 s, 30 GB 3,283 s, 29.2 GB
+routed setup / hold, extracted  -40.3 / +0.6   -18.2 / +5.1
+=============================== ============== ==============
+
+Release 1.0's tree-stage time, detailed-routing and routed figures are
+``runG``'s. The tree
+stage now takes longer because each SRAM's tap is judged one level at a
+time with the timing brought up to date.
+
+The tree is tighter on the placement estimate, but not on the global routes.
+On ``runH``'s global-route database the placement estimate still reads 35.2
+ps of spread, and a fresh global route of the same database in a probe read
+92.8 ps; the same probe on ``dev_a``'s database (the tree of release 1.0)
+read 93.9 ps. The latest registers on the global routes are the store's
+merge registers and lane 1's partial sums, on 27 leaves under the branch
+of the tree that feeds the store and lane 1. The balance step judges leaves on the placement
+estimate, which uses one clock layer's resistance and no vias, and on this
+tree the difference between leaves comes mostly from the routes. Release
+1.0's own spread read 97.5 ps at global routing and 78.8 ps at sign-off, so
+the global routes overstate it; the sign-off figure for ``runH`` was not
+reached in this session (see below).
+
+ECO
+---
+
+Round 1 judged the extracted routes (setup -18.2 ps at SS, hold +5.1 ps at
+FF, one slew miss of 2.6% over the limit), buffered four slew misses,
+resized gates for setup, split 25 clock pins on four leaves onto buffers
+of their own, and routed 70 nets again::
+
+    eco: 70 nets to route again
+    [INFO DRT-0199]   Number of violations = 1583.
+    [INFO DRT-0199]   Number of violations = 510.
+    eco: 0 violations after 3 routing passes over the touched nets
+
+Each of the three passes took about 9.5 minutes and 29 to 30 GB at 8
+threads. The round took 33 minutes in all, 28 of them in routing, against
+37 minutes for a round of four nets with the router's own schedule in
+``runG``. The incremental
+first pass leaves every other wire in place, so the new wires met old ones
+at 1,583 places, and the repair passes then ripped up around them. Every
+pass of this router visits every tile of the die, whatever its ripup mode,
+so the router can't be held to the touched nets' neighbourhood from its Tcl
+interface; what the short schedule saves is the router's second and third
+whole-die passes. Round 2 routed 6 nets again.
+
+What was not run
+----------------
+
+The session ended its work before ``runH`` reached the final stage, so no
+sign-off run, release run, hand-off views or own scripts of ``make
+signoff`` were made on it. Power, static drop, DRC, LVS, the bench on the
+final netlist, the clock report on extracted parasitics (spread, mean and
+the SRAM leads and slews at SS, TT and FF) and the hold in shift mode at
+sign-off, which judges the scan inputs' 12 ps margin, are all open.

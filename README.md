@@ -26,6 +26,46 @@ specification's RTL freeze section. The outline is a core of 380.592 x
 comes from run `runG` and its sign-off run unless the row says otherwise;
 runs are recorded in `runs/`.
 
+Release 1.0 stays buildable: a clone of commit `655f083` with an empty
+`build/` runs `make signoff` as that commit's README says. Run `r10` rebuilt
+it through global routing in this way and gave `runG`'s figures (82,558
+cells and 8,317 hold buffers after the tree, 83,501 cells after global
+routing).
+
+## Release 1.1 in preparation
+
+Release 1.1 keeps release 1.0's RTL, outline, macros and placement and
+changes the clock schedule after the tree. The scan chains are re-ordered
+by clock leaf and their scan inputs repaired to their own hold margin, each
+SRAM is clocked early through a tap on a branch of the register tree, late
+leaves and early clock gates are balanced, and the ECO routes the touched
+nets in one incremental pass before its repair passes. It is not released
+yet. Its first build, run `runH`, was moved from commit `5568409` to
+`e3a917e` at the ECO stage, so it can't be the release, and it had not
+reached sign-off when this was written. The records
+*Clock schedule and hold recovery: development runs* and *Run runH: the
+first build of the 1.1 schedule* in `runs/` give the runs.
+
+| figure | target | release 1.0 | `runH` so far |
+|---|---|---|---|
+| hold buffers at scan inputs, after the tree | at most 1,000 | 6,256 (`r10`) | 125 |
+| hold buffers at SRAM inputs, after the tree | at most 150 | 703 (`r10`) | 169 (missed) |
+| hold buffers at register D pins and other gates, after the tree | no more than release 1.0 | 365 and 993 (`r10`) | 353 and 666 |
+| hold buffers, all stages | at most 3,000 | 9,097 (`runG`) | 1,576 after global routing |
+| cells | at most 78,000 routed | 83,517 (`runG`) | 76,057 after global routing |
+| `clk` spread at SS and FF | at most 60 and 50 ps | 78.8 and 69.3 ps (`whole_g`) | 35.2 and 33.9 ps on the tree's estimate; 100.1 and 95.7 ps on the global routes (release 1.0: 97.5 and 85.2) |
+| `clk` mean at SS and FF | within 5 ps of 366.8 and 230.0 ps | 366.8 and 230.0 ps (`whole_g`) | +1.7 and +3.6 ps against release 1.0's tree on the tree's estimate |
+| detailed routing | reported | 3,191 s, 30 GB | 3,283 s, 29.2 GB |
+| ECO round | reported | 37 min for 4 nets | 33 min for 70 nets, 28 of them in 3 routing passes |
+| power on the workload at TT | below 66.59 mW | 66.59 mW | not measured |
+
+The figures of release 1.0 marked `r10` come from the rebuild above, counted
+by the same script. A BUFx12f tap on the four SRAMs that fall short of
+their lead at the top of the tree met the SRAM target (126) in run `dev_g`
+but moved the mean 6.2 ps later at FF, past the 5 ps that the top allows.
+Spread, mean, SRAM clock slew and lead, power and every sign-off figure of
+release 1.1 are still to be measured on a build of one commit.
+
 ## Targets and measured results
 
 | target | specification | measured | run |
@@ -65,8 +105,10 @@ Nothing is open against the specification. What the figures rest on:
   write cycles (`kiska_covariance_store.sv`, line 145). *Kiska-IRC design
   review*, section Status of the covering tests and runs, gives the argument
   that no port sequence of the RTL can observe it, and its gaps.
-- The `clk` tree spreads 78.8 ps at SS, mostly inside the lanes and the
-  store. Setup does not rely on it; the tree's settings were not changed.
+- The `clk` tree of release 1.0 spreads 78.8 ps at SS, mostly inside the
+  lanes and the store. Setup does not rely on it. Release 1.1's balance step
+  works on the placement estimate and leaves the spread on the global routes
+  as it was (see the release 1.1 section).
 
 ## Hand-off views
 
@@ -131,6 +173,13 @@ RTL and the final netlist, the scan shift through all 16 chains of the routed
 database, the proof of the shift mode's hold exceptions on the final netlist
 (added after release 1.0; it passed on run `runG`'s netlist), the SLVT share by stage, the register-file report, and the clock
 report with insertion delay and skew for each group of sinks.
+The clock report also gives each SRAM clock pin's slew at TT against 60 ps
+and its lead on the launching registers at SS, TT and FF, and compares the
+`clk` mean with release 1.0's. The clock-tree, global-route and ECO stages
+add to their summaries the hold buffers counted by the pin that each chain
+ends at (`flow/scripts/hold_buffers.py`), and the clock-tree stage checks
+the re-ordered scan chains. `make model` also runs the tests of that count
+(`tests/flow`) and of the clock report's SRAM rows (`tests/clock`).
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`. Other
 targets: `make place` (or any stage: synth, floorplan, pdn, scan, gpl, stitch,
 place, cts, grt, route, eco, final, gds, timing, handoff), `make images` for
