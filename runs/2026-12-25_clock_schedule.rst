@@ -187,4 +187,7 @@ variants was judged at global routing before the release build, and
 ``dev_b`` and ``dev_c`` were run with 4 threads in place of 8. The
 analysis of the scan inputs' extracted slack on ``runG`` was made with
 scripts that were not kept; its figures stand as read then. ``dev_g`` and
-``dev_h`` were run with 4 threads and were not built into a release.
+``dev_h`` were run with 4 threads and were not built into a release. Only
+``dev_a`` (commit ``d39b932``) and ``dev_e`` (commit ``e3aea6e``) can be
+rebuilt from a commit; the other variants were states of the scripts
+between commits and were not kept.

@@ -89,7 +89,34 @@ at 1,583 places, and the repair passes then ripped up around them. Every
 pass of this router visits every tile of the die, whatever its ripup mode,
 so the router can't be held to the touched nets' neighbourhood from its Tcl
 interface; what the short schedule saves is the router's second and third
-whole-die passes. Round 2 routed 6 nets again.
+whole-die passes.
+
+Round 2 read its input's extraction at -15.0 ps of setup at SS, where round
+1 had closed at +10.4 ps on its estimates, and hold at +4.3 ps at FF. It
+repaired again and routed 6 nets in four passes, in 30 minutes. Round 3
+found setup 5.0 ps short and routed 2 nets. Each round's repairs are judged
+on placement estimates for the nets they touch, and the extraction of round
+1's result read 25.4 ps worse than its closing estimate. Release 1.0's
+rounds showed the same kind of gap.
+
+===== ================ =============== =========== ==============
+round input setup (ps) input hold (ps) nets routed routing passes
+===== ================ =============== =========== ==============
+1     -18.2            +5.1            70          3
+2     -15.0            +4.3            6           4
+3     -5.0             +6.1            2           3
+4     +10.1            +6.2            --          --
+===== ================ =============== =========== ==============
+
+Round 4 only judged, and the stage ended met with 76,068 cells::
+
+    hold buffers at eco: 1578 in 1007 chains (scan input 196 (3 with other loads), sram input 185, register d 373, other 824)
+    hold buffers added at eco: 2 in 2 chains (scan input 1 (0 with other loads), sram input 0, register d 0, other 1)
+
+The ECO stage took 5,661 s and 31.8 GB at its peak, against 4,651 s and
+32 GB for the three rounds of ``runG``: three rounds of about 30 minutes
+each. The short routing schedule saves a few minutes a round, and the
+repeated rounds cost far more.
 
 What was not run
 ----------------

@@ -51,12 +51,12 @@ first build of the 1.1 schedule* in `runs/` give the runs.
 | hold buffers at scan inputs, after the tree | at most 1,000 | 6,256 (`r10`) | 125 |
 | hold buffers at SRAM inputs, after the tree | at most 150 | 703 (`r10`) | 169 (missed) |
 | hold buffers at register D pins and other gates, after the tree | no more than release 1.0 | 365 and 993 (`r10`) | 353 and 666 |
-| hold buffers, all stages | at most 3,000 | 9,097 (`runG`) | 1,576 after global routing |
-| cells | at most 78,000 routed | 83,517 (`runG`) | 76,057 after global routing |
+| hold buffers, all stages | at most 3,000 | 9,097 (`runG`) | 1,578 after the ECO |
+| cells | at most 78,000 routed | 83,517 (`runG`) | 76,068 after the ECO |
 | `clk` spread at SS and FF | at most 60 and 50 ps | 78.8 and 69.3 ps (`whole_g`) | 35.2 and 33.9 ps on the tree's estimate; 100.1 and 95.7 ps on the global routes (release 1.0: 97.5 and 85.2) |
 | `clk` mean at SS and FF | within 5 ps of 366.8 and 230.0 ps | 366.8 and 230.0 ps (`whole_g`) | +1.7 and +3.6 ps against release 1.0's tree on the tree's estimate |
 | detailed routing | reported | 3,191 s, 30 GB | 3,283 s, 29.2 GB |
-| ECO round | reported | 37 min for 4 nets | 33 min for 70 nets, 28 of them in 3 routing passes |
+| ECO | reported | 4,651 s, 32 GB, 3 rounds (37 min for a round of 4 nets) | 5,661 s, 31.8 GB, 3 rounds (33 min for 70 nets, 28 of them in 3 routing passes); setup +10.1 ps at SS and hold +6.2 ps at FF on its extraction |
 | power on the workload at TT | below 66.59 mW | 66.59 mW | not measured |
 
 The figures of release 1.0 marked `r10` come from the rebuild above, counted
