@@ -89,22 +89,16 @@ if {[namespace exists ::clock_arrival]} {
       }
     }
 
-    # Worst slew of either edge at each corner, from the tags' corner names
-    set slews {}
-    foreach edge {rise fall} {
-      set paths [$vertex path_iterator $edge max]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp {^\S+ (\S+) } [$path tag] -> corner]} continue
-        set slew [expr {[$path slew] * 1e12}]
-        if {![dict exists $slews $corner] || $slew > [dict get $slews $corner]} {
-          dict set slews $corner $slew
+    # Worst slew of either edge at each corner, in ps
+    foreach corner [sta::scenes] {
+      set worst {}
+      foreach edge {rise fall} {
+        set slew [$vertex slew_scenes_string $edge [list $corner] max 0 3]
+        if {$worst eq {} || $slew > $worst} {
+          set worst $slew
         }
       }
-      $paths finish
-    }
-    dict for {corner slew} $slews {
-      puts "MACRO_SLEW\t$corner\t$label/clk\t$slew"
+      puts "MACRO_SLEW\t$corner\t$label/clk\t$worst"
     }
 
     # Registers whose outputs reach the SRAM's inputs
