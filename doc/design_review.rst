@@ -335,8 +335,11 @@ R1                           the tree stage of run ``runH`` gives each SRAM's le
                              its four sums on estimates: leads of 29 to 58 ps at FF and
                              48 to 89 ps at SS, write setup at SS at least 11.1 ps
                              after repair; 169 hold buffers at SRAM inputs after the
-                             tree, against 150 (missed). The sums on extracted
-                             parasitics and the lead at TT are not yet measured
+                             tree, against 150 (missed). On ``runH``'s extracted
+                             routes the clock report gives leads on the launching
+                             registers of 65.0 to 92.3 ps at SS, 49.0 to 75.8 ps at TT
+                             and 40.5 to 66.5 ps at FF; the four sums on extracted
+                             parasitics are not yet measured
 R2                           run ``runH`` counts 125 hold buffers at scan inputs after
                              the tree (6,256 in release 1.0, rebuilt as run ``r10``);
                              the tree stage's scan check passes on the new order (16
@@ -344,12 +347,14 @@ R2                           run ``runH`` counts 125 hold buffers at scan inputs
                              test on a routed 1.1 database has not run yet
 R3                           on the tree's estimate the ``clk`` mean is 1.7 ps later
                              at SS and 3.6 ps at FF than release 1.0's tree (run
-                             ``runH`` against ``r10``). The clock report's comparison
-                             on extracted parasitics has not run on 1.1 yet
+                             ``runH`` against ``r10``), but on ``runH``'s extracted
+                             routes the clock report flags it 6.5 ps later at SS and
+                             7.2 ps at FF (373.3 and 237.2 ps), past the 5 ps. Open
 R4                           the clock report's SRAM rows fail on a slew over the
                              limit, a missing pin, a missing slew or lead and a
                              missing mean (``tests/clock``, run by ``make model``); the
                              ECO's clock-slew step left the SRAM clock nets alone in
                              run ``runH`` (25 register clock pins split, none at an
-                             SRAM). The report has not run on a routed 1.1 database
+                             SRAM). On ``runH``'s final database the six SRAM clock
+                             pins read 18.9 to 19.8 ps at TT
 ============================ ==========================================================

@@ -65,7 +65,7 @@ estimate, which uses one clock layer's resistance and no vias, and on this
 tree the difference between leaves comes mostly from the routes. Release
 1.0's own spread read 97.5 ps at global routing and 78.8 ps at sign-off, so
 the global routes overstate it; the sign-off figure for ``runH`` was not
-reached in this session (see below).
+taken on the extracted routes below.
 
 ECO
 ---
@@ -118,12 +118,46 @@ The ECO stage took 5,661 s and 31.8 GB at its peak, against 4,651 s and
 each. The short routing schedule saves a few minutes a round, and the
 repeated rounds cost far more.
 
+Clocks on the extracted routes
+------------------------------
+
+The clock report of commit ``21b3af3`` on ``runH``'s final database and its
+SPEF (the committed report of ``e3a917e`` stopped on a path method that this
+OpenSTA lacks; ``21b3af3`` reads each corner's slew from the vertex)::
+
+    clk   SS     7698      345.4    438.8    373.3     93.4
+    clk   TT     7698      262.0    345.1    285.9     83.1
+    clk   FF     7698      214.7    293.1    237.2     78.4
+    The clk register mean at SS is 373.3 ps, +6.5 ps from release 1.0's 366.8 ps, FLAG: more than 5 ps.
+    The clk register mean at FF is 237.2 ps, +7.2 ps from release 1.0's 230.0 ps, FLAG: more than 5 ps.
+
+====================================== ======= ============ ============ ============
+SRAM clock pin                         slew TT lead SS      lead TT      lead FF
+====================================== ======= ============ ============ ============
+u_ingress/u_ingress_sram0/u_macro/clk  19.4    87.1 / 70.5  68.4 / 56.0  58.2 / 47.9
+u_ingress/u_ingress_sram1/u_macro/clk  19.7    82.1 / 65.6  61.5 / 49.2  50.7 / 40.5
+u_store/u_covariance_sram0/u_macro/clk 19.2    65.8 / 92.3  50.0 / 75.8  41.3 / 66.5
+u_store/u_covariance_sram1/u_macro/clk 18.9    64.3 / 76.4  50.0 / 60.7  41.9 / 52.1
+u_store/u_covariance_sram2/u_macro/clk 19.7    48.4 / 65.0  33.9 / 49.0  25.9 / 40.5
+u_store/u_covariance_sram3/u_macro/clk 19.8    48.3 / 72.7  35.2 / 58.4  28.0 / 50.9
+====================================== ======= ============ ============ ============
+
+Slew and lead in ps. The lead is the ``clk`` register mean less the pin's
+arrival, then the same against the registers that launch into the SRAM.
+Every SRAM clock pin is far inside the 60 ps limit. The spread, though, is
+wider than release 1.0's (78.8 ps at SS and 69.3 ps at FF), mostly in the
+store (84.2 ps at SS) and the lanes (68.4 and 70.5 ps), and the mean is
+6.5 ps later at SS and 7.2 ps at FF, past the 5 ps that the top allows. As
+built, ``runH`` would be an interface change. The balance step and the
+taps were judged on the placement estimate, and the routes undo both: the
+estimate at the tree read +1.7 and +3.6 ps for the mean and 35.2 ps of
+spread.
+
 What was not run
 ----------------
 
-The session ended its work before ``runH`` reached the final stage, so no
+The session ended its work while ``runH``'s sign-off run was starting, so no
 sign-off run, release run, hand-off views or own scripts of ``make
-signoff`` were made on it. Power, static drop, DRC, LVS, the bench on the
-final netlist, the clock report on extracted parasitics (spread, mean and
-the SRAM leads and slews at SS, TT and FF) and the hold in shift mode at
-sign-off, which judges the scan inputs' 12 ps margin, are all open.
+signoff`` were made on it, besides the clock report above. Power, static
+drop, DRC, LVS, the bench on the final netlist and the hold in shift mode
+at sign-off, which judges the scan inputs' 12 ps margin, are all open.

@@ -41,8 +41,9 @@ SRAM is clocked early through a tap on a branch of the register tree, late
 leaves and early clock gates are balanced, and the ECO routes the touched
 nets in one incremental pass before its repair passes. It is not released
 yet. Its first build, run `runH`, was moved from commit `5568409` to
-`e3a917e` at the ECO stage, so it can't be the release, and it had not
-reached sign-off when this was written. The records
+`e3a917e` at the ECO stage, so it can't be the release. Its sign-off run
+had not ended when this was written; the clock report of commit `21b3af3`
+ran on its final database. The records
 *Clock schedule and hold recovery: development runs* and *Run runH: the
 first build of the 1.1 schedule* in `runs/` give the runs.
 
@@ -53,8 +54,9 @@ first build of the 1.1 schedule* in `runs/` give the runs.
 | hold buffers at register D pins and other gates, after the tree | no more than release 1.0 | 365 and 993 (`r10`) | 353 and 666 |
 | hold buffers, all stages | at most 3,000 | 9,097 (`runG`) | 1,578 after the ECO |
 | cells | at most 78,000 routed | 83,517 (`runG`) | 76,068 after the ECO |
-| `clk` spread at SS and FF | at most 60 and 50 ps | 78.8 and 69.3 ps (`whole_g`) | 35.2 and 33.9 ps on the tree's estimate; 100.1 and 95.7 ps on the global routes (release 1.0: 97.5 and 85.2) |
-| `clk` mean at SS and FF | within 5 ps of 366.8 and 230.0 ps | 366.8 and 230.0 ps (`whole_g`) | +1.7 and +3.6 ps against release 1.0's tree on the tree's estimate |
+| `clk` spread at SS and FF | at most 60 and 50 ps | 78.8 and 69.3 ps (`whole_g`) | 93.4 and 78.4 ps extracted (missed); 35.2 and 33.9 ps on the tree's estimate |
+| `clk` mean at SS and FF | within 5 ps of 366.8 and 230.0 ps | 366.8 and 230.0 ps (`whole_g`) | 373.3 and 237.2 ps extracted, +6.5 and +7.2 ps (missed) |
+| SRAM clock pins | slew at most 60 ps at TT; lead stated at SS, TT and FF | 14 to 26 ps after the register mean at SS, 9 to 23 ps at FF (`r10`, tree estimate) | slew 18.9 to 19.8 ps; lead on the launching registers 65.0 to 92.3 ps at SS, 49.0 to 75.8 ps at TT, 40.5 to 66.5 ps at FF |
 | detailed routing | reported | 3,191 s, 30 GB | 3,283 s, 29.2 GB |
 | ECO | reported | 4,651 s, 32 GB, 3 rounds (37 min for a round of 4 nets) | 5,661 s, 31.8 GB, 3 rounds (33 min for 70 nets, 28 of them in 3 routing passes); setup +10.1 ps at SS and hold +6.2 ps at FF on its extraction |
 | power on the workload at TT | below 66.59 mW | 66.59 mW | not measured |
@@ -63,8 +65,11 @@ The figures of release 1.0 marked `r10` come from the rebuild above, counted
 by the same script. A BUFx12f tap on the four SRAMs that fall short of
 their lead at the top of the tree met the SRAM target (126) in run `dev_g`
 but moved the mean 6.2 ps later at FF, past the 5 ps that the top allows.
-Spread, mean, SRAM clock slew and lead, power and every sign-off figure of
-release 1.1 are still to be measured on a build of one commit.
+On the extracted routes the tree spreads wider than release 1.0's and its
+mean is over 5 ps later, because the balance step and the SRAM taps were
+judged on the placement estimate, which the routes don't follow. As built,
+release 1.1 would be an interface change. Power and every sign-off figure
+are still to be measured on a build of one commit.
 
 ## Targets and measured results
 
@@ -107,8 +112,8 @@ Nothing is open against the specification. What the figures rest on:
   that no port sequence of the RTL can observe it, and its gaps.
 - The `clk` tree of release 1.0 spreads 78.8 ps at SS, mostly inside the
   lanes and the store. Setup does not rely on it. Release 1.1's balance step
-  works on the placement estimate and leaves the spread on the global routes
-  as it was (see the release 1.1 section).
+  works on the placement estimate, and on run `runH`'s extracted routes the
+  spread was 93.4 ps at SS (see the release 1.1 section).
 
 ## Hand-off views
 
