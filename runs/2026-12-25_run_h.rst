@@ -153,6 +153,21 @@ taps were judged on the placement estimate, and the routes undo both: the
 estimate at the tree read +1.7 and +3.6 ps for the mean and 35.2 ps of
 spread.
 
+Final timing
+------------
+
+The final stage's own timing, one corner a session on the final SPEF, as
+the hand-off views are written::
+
+    func slow setup: WNS     10.1 ps, TNS        0.0 ps
+    func fast hold : WNS      7.0 ps, TNS        0.0 ps
+    shift slow setup: WNS   2341.8 ps, TNS        0.0 ps
+    shift fast hold : WNS      7.5 ps, TNS        0.0 ps
+    func fast electrical: slew 0, capacitance 0, fanout 0 violations
+
+Hold in shift mode at FF, where the scan inputs' 12 ps margin is judged,
+is met by 7.5 ps on these views; sign-off's own timing of it did not run.
+
 What was not run
 ----------------
 

@@ -59,6 +59,7 @@ first build of the 1.1 schedule* in `runs/` give the runs.
 | SRAM clock pins | slew at most 60 ps at TT; lead stated at SS, TT and FF | 14 to 26 ps after the register mean at SS, 9 to 23 ps at FF (`r10`, tree estimate) | slew 18.9 to 19.8 ps; lead on the launching registers 65.0 to 92.3 ps at SS, 49.0 to 75.8 ps at TT, 40.5 to 66.5 ps at FF |
 | detailed routing | reported | 3,191 s, 30 GB | 3,283 s, 29.2 GB |
 | ECO | reported | 4,651 s, 32 GB, 3 rounds (37 min for a round of 4 nets) | 5,661 s, 31.8 GB, 3 rounds (33 min for 70 nets, 28 of them in 3 routing passes); setup +10.1 ps at SS and hold +6.2 ps at FF on its extraction |
+| setup at SS, hold at FF (func; shift hold) | slack >= 0 | +11.1, +9.3; +9.3 (`whole_g`) | +10.1, +7.0; +7.5 (final stage's timing) |
 | power on the workload at TT | below 66.59 mW | 66.59 mW | not measured |
 
 The figures of release 1.0 marked `r10` come from the rebuild above, counted
