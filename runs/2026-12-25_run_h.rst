@@ -168,11 +168,42 @@ the hand-off views are written::
 Hold in shift mode at FF, where the scan inputs' 12 ps margin is judged,
 is met by 7.5 ps on these views; sign-off's own timing of it did not run.
 
+Sign-off
+--------
+
+The sign-off run of ``make signoff`` on ``runH``'s database ended::
+
+    PASS  power        4 of 4 items passed, 393 s
+    PASS  ir           2 of 2 items passed, 686 s
+    PASS  routing      6 of 6 items passed, 753 s
+    SIGNOFF PASS kiska_irc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+========================= ============ ==========
+figure                    ``whole_g``  ``runH``
+========================= ============ ==========
+setup at SS (ps)          +11.1        +10.1
+hold at FF (ps)           +9.3         +7.0
+power at TT (mW)          66.59        66.72
+clock tree (mW)           6.91         7.16
+registers (mW)            9.74         9.77
+combinational (mW)        9.96         9.81
+SRAMs (mW)                39.98        39.98
+leakage (mW)              0.83         0.83
+static drop VDD / VSS (%) 1.75 / 1.67  1.71 / 1.66
+wire (um)                 633,500      640,640
+========================= ============ ==========
+
+The power misses its target of less than release 1.0's by 0.13 mW: the
+clock tree's 0.25 mW more (the balance buffers and the SRAM taps) outweighs
+the 0.15 mW that the fewer hold buffers save in the logic.
+
 What was not run
 ----------------
 
-The session ended its work while ``runH``'s sign-off run was starting, so no
-sign-off run, release run, hand-off views or own scripts of ``make
-signoff`` were made on it, besides the clock report above. Power, static
-drop, DRC, LVS, the bench on the final netlist and the hold in shift mode
-at sign-off, which judges the scan inputs' 12 ps margin, are all open.
+The project's own scripts of ``make signoff`` were still running when the
+session's work ended. The reset check in Icarus passed on the RTL, and the
+rest had not ended. The last of them, the clock report of ``e3a917e``,
+had already failed on this database when it was run on its own (``Invalid
+method`` on a path's slew); the mended report of ``21b3af3`` gave the
+figures above. No release run was made. The hand-off views were written
+and checked by ``make handoff`` but not read further.

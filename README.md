@@ -42,8 +42,10 @@ leaves and early clock gates are balanced, and the ECO routes the touched
 nets in one incremental pass before its repair passes. It is not released
 yet. Its first build, run `runH`, was moved from commit `5568409` to
 `e3a917e` at the ECO stage, so it can't be the release. Its sign-off run
-had not ended when this was written; the clock report of commit `21b3af3`
-ran on its final database. The records
+ended `SIGNOFF PASS kiska_irc: 28 passed`. The clock report of `e3a917e`
+failed on its database (mended in `21b3af3`, whose report ran on the same
+database), the project's other scripts had not all ended when this was
+written, and no release run was made. The records
 *Clock schedule and hold recovery: development runs* and *Run runH: the
 first build of the 1.1 schedule* in `runs/` give the runs.
 
@@ -60,7 +62,8 @@ first build of the 1.1 schedule* in `runs/` give the runs.
 | detailed routing | reported | 3,191 s, 30 GB | 3,283 s, 29.2 GB |
 | ECO | reported | 4,651 s, 32 GB, 3 rounds (37 min for a round of 4 nets) | 5,661 s, 31.8 GB, 3 rounds (33 min for 70 nets, 28 of them in 3 routing passes); setup +10.1 ps at SS and hold +6.2 ps at FF on its extraction |
 | setup at SS, hold at FF (func; shift hold) | slack >= 0 | +11.1, +9.3; +9.3 (`whole_g`) | +10.1, +7.0; +7.5 (final stage's timing) |
-| power on the workload at TT | below 66.59 mW | 66.59 mW | not measured |
+| power on the workload at TT | below 66.59 mW | 66.59 mW (clock 6.91, SRAMs 39.98, leakage 0.83) | 66.72 mW (missed): clock 7.16, registers 9.77, combinational 9.81, SRAMs 39.98, leakage 0.83 |
+| sign-off | SIGNOFF PASS | `whole_g`: PASS, 28 passed | sign-off run of `runH`: PASS, 28 passed (static drop 1.71% VDD, 1.66% VSS) |
 
 The figures of release 1.0 marked `r10` come from the rebuild above, counted
 by the same script. A BUFx12f tap on the four SRAMs that fall short of
@@ -69,8 +72,9 @@ but moved the mean 6.2 ps later at FF, past the 5 ps that the top allows.
 On the extracted routes the tree spreads wider than release 1.0's and its
 mean is over 5 ps later, because the balance step and the SRAM taps were
 judged on the placement estimate, which the routes don't follow. As built,
-release 1.1 would be an interface change. Power and every sign-off figure
-are still to be measured on a build of one commit.
+release 1.1 would be an interface change, and its power is 0.13 mW above
+release 1.0's, from the larger clock tree. The release needs a build of one
+commit.
 
 ## Targets and measured results
 
