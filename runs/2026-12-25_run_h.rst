@@ -200,10 +200,14 @@ the 0.15 mW that the fewer hold buffers save in the logic.
 What was not run
 ----------------
 
-The project's own scripts of ``make signoff`` were still running when the
-session's work ended. The reset check in Icarus passed on the RTL, and the
-rest had not ended. The last of them, the clock report of ``e3a917e``,
-had already failed on this database when it was run on its own (``Invalid
-method`` on a path's slew); the mended report of ``21b3af3`` gave the
-figures above. No release run was made. The hand-off views were written
-and checked by ``make handoff`` but not read further.
+The project's own scripts of ``make signoff`` passed on ``runH`` up to the
+last one: the reset check on the RTL and the final netlist, the scan shift
+through all 16 re-ordered chains of the routed database (``run_shift:
+PASS, 16 chains, 1006 shift cycles``), the proof of the shift exceptions
+(49 captures, 0 problems), the SLVT share (0.4% routed) and the
+register-file report (read slack at SS 11.6 to 20.8 ps on the six read
+ports). The last, the clock report of ``e3a917e``, had already failed on
+this database when run on its own (``Invalid method`` on a path's slew),
+and was still running when the session's work ended; the mended report of
+``21b3af3`` gave the figures above. No release run was made. The hand-off
+views were written and checked by ``make handoff`` but not read further.

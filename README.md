@@ -44,8 +44,8 @@ yet. Its first build, run `runH`, was moved from commit `5568409` to
 `e3a917e` at the ECO stage, so it can't be the release. Its sign-off run
 ended `SIGNOFF PASS kiska_irc: 28 passed`. The clock report of `e3a917e`
 failed on its database (mended in `21b3af3`, whose report ran on the same
-database), the project's other scripts had not all ended when this was
-written, and no release run was made. The records
+database). The project's other scripts passed, the scan shift through the
+16 re-ordered chains among them. No release run was made. The records
 *Clock schedule and hold recovery: development runs* and *Run runH: the
 first build of the 1.1 schedule* in `runs/` give the runs.
 
