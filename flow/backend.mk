@@ -43,9 +43,10 @@ $(BUILD)/cts.odb: $(BUILD)/cts.hash
 
 # Global routing
 $(BUILD)/grt.hash: $(BUILD)/cts.odb FORCE
-	$(call stamp,$< $(FLOW)/common.tcl $(FLOW)/report.tcl $(FLOW)/grt.tcl $(FUNC_SDC),$(COMMON) PLACE_CLOCK_WIRE_LAYER PLACE_INPUT_BUFFER_SKIP PLACE_PORT_BUFFER_DISTANCE_REPAIRED $(filter GRT_%,$(.VARIABLES)))
+	$(call stamp,$< $(FLOW)/common.tcl $(FLOW)/report.tcl $(FLOW)/grt.tcl $(FLOW)/grt_balance.tcl $(FUNC_SDC),$(COMMON) PLACE_CLOCK_WIRE_LAYER PLACE_INPUT_BUFFER_SKIP PLACE_PORT_BUFFER_DISTANCE_REPAIRED $(filter GRT_%,$(.VARIABLES)))
 
 $(BUILD)/grt.odb: $(BUILD)/grt.hash
+	$(if $(filter 1,$(GRT_BALANCE)),$(call run,grt_balance,env GRT_STEP=balance $(OPENROAD) $(FLOW)/grt.tcl))
 	$(call run,grt,$(OPENROAD) $(FLOW)/grt.tcl)
 	$(call hold_buffers,grt,$(BUILD)/cts.odb)
 
@@ -58,7 +59,7 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 
 # Timing ECO on the routed database
 $(BUILD)/eco.hash: $(BUILD)/route.odb FORCE
-	$(call stamp,$< $(BUILD)/route.spef $(FLOW)/common.tcl $(FLOW)/report.tcl $(FLOW)/eco.tcl $(FLOW)/eco_rounds.sh $(FUNC_SDC),$(COMMON) PLACE_INPUT_BUFFER_SKIP PLACE_PORT_BUFFER_DISTANCE_REPAIRED GRT_SIGNAL_LAYERS GRT_CLOCK_LAYERS GRT_ADJUSTMENT DRT_END_ITERATION FINAL_RCX_RULES $(filter ECO_%,$(.VARIABLES)))
+	$(call stamp,$< $(BUILD)/route.spef $(FLOW)/common.tcl $(FLOW)/report.tcl $(FLOW)/eco.tcl $(FLOW)/eco_clock.tcl $(FLOW)/eco_rounds.sh $(FUNC_SDC),$(COMMON) PLACE_INPUT_BUFFER_SKIP PLACE_PORT_BUFFER_DISTANCE_REPAIRED GRT_SIGNAL_LAYERS GRT_CLOCK_LAYERS GRT_ADJUSTMENT DRT_END_ITERATION FINAL_RCX_RULES $(filter ECO_%,$(.VARIABLES)))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	$(call run,eco,bash $(FLOW)/eco_rounds.sh $(OPENROAD))

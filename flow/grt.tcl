@@ -2,13 +2,22 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
 
-read_db $build/cts.odb
-set block [ord::get_db_block]
-set reports $build/reports
-
 proc setting {name} {
   return $::env(GRT_$name)
 }
+
+# With GRT_BALANCE, a session of its own (GRT_STEP=balance) balances the tree
+# on a first global route and writes grt_balanced.odb, which this session
+# routes afresh and repairs. In one session the repairs stopped on the
+# balance's edits (EST-0104, inconsistent parasitics state).
+set step [expr {[info exists ::env(GRT_STEP)] ? $::env(GRT_STEP) : "route"}]
+if {$step eq "route" && [setting BALANCE]} {
+  read_db $build/grt_balanced.odb
+} else {
+  read_db $build/cts.odb
+}
+set block [ord::get_db_block]
+set reports $build/reports
 
 set ::scan_enable_free 1
 set ::clock_tree_built 1
@@ -67,6 +76,20 @@ proc route_or_stop {label args} {
 pin_access
 route_or_stop first -congestion_iterations [setting CONGESTION_ITERATIONS]
 
+# Register tree balance against the global routes
+set balance_lines {}
+if {$step eq "balance"} {
+  source $::env(FLOW_DIR)/grt_balance.tcl
+  write_summary $reports/grt_balance.txt $balance_lines
+  write_db $build/grt_balanced.odb
+  exit
+}
+if {[setting BALANCE]} {
+  set channel [open $reports/grt_balance.txt]
+  set balance_lines [split [string trim [read $channel]] \n]
+  close $channel
+}
+
 # Antennas
 set antennas [check_antennas -report_file $reports/grt_antennas.rpt]
 if {$antennas > 0} {
@@ -115,6 +138,7 @@ report_wire_length -global_route -summary > $reports/grt_wire_length.rpt
 set lines [concat \
   [lmap line $before {string cat "before repair, " $line}] \
   [slack_lines] \
+  $balance_lines \
   [clock_lines $reports/grt_clock.rpt] \
   [cell_lines] \
   [list "overflow: 0 after every route" "antenna violations: $antennas"]]

@@ -59,6 +59,13 @@ GRT_WNS_LIMIT_PS := -100
 # Slew and capacitance repair margins, percent of the limits
 GRT_SLEW_MARGIN := 20
 GRT_CAP_MARGIN := 10
+# Register tree balance on the global routes (flow/grt_balance.tcl). Run
+# dev_i, on run runH's tree: clk spread at global route 100.1 -> 55.1 ps at
+# SS and 95.7 -> 47.6 ps at FF, mean 414.2 -> 405.6 ps at SS, 20 nets split
+GRT_BALANCE := 1
+GRT_BALANCE_LATE_PS := 20
+GRT_BALANCE_EXCESS_PS := 8
+GRT_BALANCE_PASSES := 2
 
 # Detailed routing
 DRT_END_ITERATION := 64
