@@ -331,30 +331,36 @@ control mutant 107           survived in sign-off runs ``whole_e3`` and ``whole_
                              low. Within the RTL only an internal assertion
                              (``read_word`` unchanged in the cycle after a merge write)
                              would catch it.
-R1                           the tree stage of run ``runH`` gives each SRAM's lead and
-                             its four sums on estimates: leads of 29 to 58 ps at FF and
-                             48 to 89 ps at SS, write setup at SS at least 11.1 ps
-                             after repair; 169 hold buffers at SRAM inputs after the
-                             tree, against 150 (missed). On ``runH``'s extracted
-                             routes the clock report gives leads on the launching
-                             registers of 65.0 to 92.3 ps at SS, 49.0 to 75.8 ps at TT
-                             and 40.5 to 66.5 ps at FF; the four sums on extracted
-                             parasitics are not yet measured
-R2                           run ``runH`` counts 125 hold buffers at scan inputs after
-                             the tree (6,256 in release 1.0, rebuilt as run ``r10``);
-                             the tree stage's scan check passes on the new order (16
-                             chains of 486 to 487 flops, one lockup latch). The shift
-                             test on a routed 1.1 database has not run yet
-R3                           on the tree's estimate the ``clk`` mean is 1.7 ps later
-                             at SS and 3.6 ps at FF than release 1.0's tree (run
-                             ``runH`` against ``r10``), but on ``runH``'s extracted
-                             routes the clock report flags it 6.5 ps later at SS and
-                             7.2 ps at FF (373.3 and 237.2 ps), past the 5 ps. Open
+R1                           release run ``release_1_1`` and sign-off run
+                             ``whole_rel11`` pass on run ``rel11`` (commit ``962b0e3``).
+                             Its tree stage gives each SRAM's lead and four sums on
+                             estimates, and 169 hold buffers at SRAM inputs after the
+                             tree, against 150 (missed). The clock report on the
+                             final extraction gives leads on the launching registers
+                             of 65.0 to 92.3 ps at SS, 49.0 to 75.8 ps at TT and 40.5
+                             to 66.5 ps at FF. On the same extraction
+                             (``flow/probes/sram_sums.tcl``, SRAM views typical only)
+                             write setup at SS is 43.6 to 270.9 ps, write hold at FF
+                             20.7 to 36.7 ps, read setup at SS 467.5 to 557.7 ps and
+                             read hold at FF 88.2 to 148.3 ps
+R2                           run ``rel11`` counts 125 hold buffers at scan inputs
+                             after the tree (6,256 in release 1.0, rebuilt as run
+                             ``r10``); the tree stage's scan check passes on the new
+                             order (16 chains of 486 to 487 flops, one lockup latch),
+                             and the shift test passes through all 16 re-ordered
+                             chains of the routed database in ``make signoff``
+R3                           on the final extraction of run ``rel11`` the clock
+                             report flags the ``clk`` mean 6.5 ps later at SS and 7.2
+                             ps at FF (373.3 and 237.2 ps) than release 1.0's, past
+                             the 5 ps, so release 1.1 is handed off as an interface
+                             change (README and *Kiska-IRC integration notes*,
+                             section Clocks)
 R4                           the clock report's SRAM rows fail on a slew over the
                              limit, a missing pin, a missing slew or lead and a
                              missing mean (``tests/clock``, run by ``make model``); the
                              ECO's clock-slew step left the SRAM clock nets alone in
-                             run ``runH`` (25 register clock pins split, none at an
-                             SRAM). On ``runH``'s final database the six SRAM clock
-                             pins read 18.9 to 19.8 ps at TT
+                             run ``rel11`` (25 register clock pins split, none at an
+                             SRAM), and the clock report in its ``make signoff``
+                             passed with the six SRAM clock pins at 18.9 to 19.8 ps
+                             at TT
 ============================ ==========================================================

@@ -10,8 +10,12 @@ resets and scan enter from the west. The SoC places eight instances, one per
 *Kiska-IRC block specification* and *Kiska-IRC interface*. This note gives the
 top-level owner what is needed to place, clock, power and test the block.
 
-Every figure names the run it comes from. Run ``runG`` is the routed design of
-release 1.0 (commit ``655f083``), and sign-off run ``whole_g`` was made on it.
+Every figure names the run it comes from. Run ``rel11`` is the routed design
+of release 1.1 (commit ``962b0e3``), and sign-off run ``whole_rel11`` was made
+on it. Release 1.0 (commit ``655f083``) is run ``runG`` with sign-off run
+``whole_g``; its figures are given where release 1.1 changes them. Release 1.1
+changes the clock interface: the ``clk`` insertion delay that the top must
+match is 6.5 ps longer at SS and 7.2 ps longer at FF (section Clocks).
 
 Hand-off views
 ==============
@@ -23,18 +27,18 @@ them is kept in the repository.
 ======================= ================================================= =========
 file                    content                                           size (MB)
 ======================= ================================================= =========
-``kiska_irc.gds``       layout, with the standard cells' own layouts      159.9
+``kiska_irc.gds``       layout, with the standard cells' own layouts      157.6
 ``kiska_irc.lef``       abstract: outline, pins, supply pins, obstruction 0.07
-``kiska_irc.v``         netlist, without fill and tap cells               18.5
+``kiska_irc.v``         netlist, without fill and tap cells               17.4
 ``kiska_irc_slow.lib``  timing model at SS                                0.33
 ``kiska_irc_fast.lib``  timing model at FF                                0.33
-``kiska_irc_slow.spef`` parasitics for SS                                 151.6
-``kiska_irc_fast.spef`` parasitics for FF                                 151.6
+``kiska_irc_slow.spef`` parasitics for SS                                 148.1
+``kiska_irc_fast.spef`` parasitics for FF                                 148.1
 ``kiska_irc_slow.sdc``  functional constraints with SS budgets            0.14
 ``kiska_irc_fast.sdc``  functional constraints with FF budgets            0.14
 ======================= ================================================= =========
 
-Sizes from the hand-off of run ``runG``.
+Sizes from the hand-off of run ``rel11``.
 
 The block's own constraints set each port budget against the mean clock arrival
 at the block's registers, through one register's clock pin. The top sees no
@@ -45,26 +49,27 @@ with ``scan_en`` at 0. Each SDC reads in a fresh OpenSTA session with the
 netlist, the SPEF of its corner and the kit's Liberty files, and sources no
 other file. ``make handoff`` fails if reading the netlist, SPEF or SDC gives a
 warning or an error. The table gives the worst slack that this check reports
-for each SDC on run ``runG``, and the input delay that each SDC puts on
-``res_tdata``.
+for each SDC on run ``rel11``, and the input delay that each SDC puts on
+``res_tdata`` (run ``runG``'s in parentheses, which move with the insertion
+delay).
 
 ====== ================ =============== ===========================================
 corner setup slack (ps) hold slack (ps) ``res_tdata`` input delay, max and min (ps)
 ====== ================ =============== ===========================================
-SS     11.1             16.8            748.9 and 339.6
-FF     245.3            9.3             601.6 and 213.3
+SS     10.1             8.9             756.7 and 345.0 (748.9 and 339.6)
+FF     241.8            7.0             609.4 and 219.9 (601.6 and 213.3)
 ====== ================ =============== ===========================================
 
 The worst setup slack at SS and the worst hold slack at FF are the same as in
-sign-off run ``whole_g``, which times the block's own constraints in functional
+sign-off run ``whole_rel11``, which times the block's own constraints in functional
 mode.
 
-=========== ============== ================
-worst slack SDC check (ps) ``whole_g`` (ps)
-=========== ============== ================
-setup at SS 11.1           11.1
-hold at FF  9.3            9.3
-=========== ============== ================
+=========== ============== ====================
+worst slack SDC check (ps) ``whole_rel11`` (ps)
+=========== ============== ====================
+setup at SS 10.1           10.1
+hold at FF  7.0            7.0
+=========== ============== ====================
 
 The timing models are written with one corner loaded and without the driving
 cell that the block's constraints put on its inputs. On the clock pin that
@@ -80,7 +85,8 @@ height, so no top signal crosses the block. The last 2.16 um at the east edge
 hold no shape of the block. Every signal pin is a 0.032 x 0.200 um rectangle at
 the die edge, on M7 along the north and south edges and on M6 along the west
 edge. The east edge has no pin. Each span runs from the lowest to the highest
-pin coordinate along the edge, in the abstract of run ``runG``.
+pin coordinate along the edge, in the abstract of run ``rel11``, whose pins
+are those of run ``runG``.
 
 ===== ===== ==================== ==== ==================================================================================
 edge  layer span (um)            pins ports
@@ -109,33 +115,60 @@ Clocks
 
 ``clk`` (0.889 ns) and ``hclk`` (2.0 ns) are asynchronous to each other. The
 block's clock trees start at its pins, and the views assume a source latency of
-0, so the top adds its own. In run ``runG`` the ECO gave four groups of far
-sinks (27 clock pins) a leaf buffer of their own (``eco_clock_buffer_*`` in the
-netlist), because their clock pins had over 55 ps of slew at SS, which the ECO
-takes as its margin on sign-off's limit of 60 ps at TT. Sign-off run
-``whole_g`` finds at most 41.2 ps at TT on any clock pin. The insertion delay
-below is taken at each register's clock pin, midway between the early and the
-late arrival.
+0, so the top adds its own. The insertion delay below is taken at each
+register's clock pin, midway between the early and the late arrival.
 
 ===== ====== ========= ======== ======== ========= =========
 clock corner registers min (ps) max (ps) mean (ps) skew (ps)
 ===== ====== ========= ======== ======== ========= =========
-clk   SS     7698      338.1    417.0    366.8     78.8
-clk   FF     7698      206.3    275.6    230.0     69.3
-hclk  SS     89        82.7     88.4     86.4      5.8
-hclk  FF     89        46.0     52.5     50.1      6.5
+clk   SS     7698      345.4    438.8    373.3     93.4
+clk   TT     7698      262.0    345.1    285.9     83.1
+clk   FF     7698      214.7    293.1    237.2     78.4
+hclk  SS     89        82.6     88.4     86.4      5.8
+hclk  TT     89        58.8     64.8     62.7      5.9
+hclk  FF     89        46.0     52.7     50.1      6.7
 ===== ====== ========= ======== ======== ========= =========
 
-Clock report on run ``runG``. The means match sign-off run ``whole_g``.
+Clock report on run ``rel11``. The means match sign-off run ``whole_rel11``.
+Release 1.0 (run ``runG``) had a ``clk`` mean of 366.8 ps at SS and 230.0 ps
+at FF, with 78.8 and 69.3 ps of skew; ``hclk`` is unchanged.
 
 The port budgets (355 ps of outside delay on the ``res_`` and ``inv_`` ports,
 1.0 ns on the AHB ports) count from the mean register arrival. The top must
 therefore clock the estimator's and the combiner's port registers at the
-block's ``clk`` pin plus 366.8 ps at SS (230.0 ps at FF), and the AHB fabric's
-registers at the ``hclk`` pin plus 86.4 ps (50.1 ps), as in run ``runG``. Any
+block's ``clk`` pin plus 373.3 ps at SS (285.9 ps at TT, 237.2 ps at FF), and the
+AHB fabric's registers at the ``hclk`` pin plus 86.4 ps (62.7 ps, 50.1 ps), as in
+run ``rel11``. This is an interface change from release 1.0, whose ``clk``
+figures were 366.8 ps at SS and 230.0 ps at FF: a top balanced to release 1.0
+gives the block's port paths 6.5 ps less at SS and 7.2 ps less at FF. Any
 difference shifts the budgets by the same amount. The timing models carry the
 internal insertion delay in their arcs, so a top analysis with the ``.lib``
 views sees it without further input.
+
+The clock-tree stage re-orders the scan chains by clock leaf and hangs each
+SRAM's clock on the register tree through a tap: a BUFx4f on the path up
+from the SRAM's nearest leaf, up to five levels above it, then a BUFx12f
+beside the macro. Each SRAM is clocked ahead of the registers that launch
+into it, by the lead below (the register mean less the SRAM clock pin's
+arrival, then the same against the launching registers' mean).
+
+====================================== ============ ============ ============ ============
+SRAM clock pin                         slew TT (ps) lead SS (ps) lead TT (ps) lead FF (ps)
+====================================== ============ ============ ============ ============
+u_ingress/u_ingress_sram0/u_macro/clk  19.4         87.1 / 70.5  68.4 / 56.0  58.2 / 47.9
+u_ingress/u_ingress_sram1/u_macro/clk  19.7         82.1 / 65.6  61.5 / 49.2  50.7 / 40.5
+u_store/u_covariance_sram0/u_macro/clk 19.2         65.8 / 92.3  50.0 / 75.8  41.3 / 66.5
+u_store/u_covariance_sram1/u_macro/clk 18.9         64.3 / 76.4  50.0 / 60.7  41.9 / 52.1
+u_store/u_covariance_sram2/u_macro/clk 19.7         48.4 / 65.0  33.9 / 49.0  25.9 / 40.5
+u_store/u_covariance_sram3/u_macro/clk 19.8         48.3 / 72.7  35.2 / 58.4  28.0 / 50.9
+====================================== ============ ============ ============ ============
+
+Clock report on run ``rel11``. In that run the ECO gave four groups of far
+sinks (25 clock pins) a buffer of their own below their leaf
+(``eco_clock_buffer_*`` in the netlist), because their clock pins had over
+55 ps of slew at SS, which the ECO takes as its margin on sign-off's limit of
+60 ps at TT; these 25 registers are the block's latest. Sign-off run
+``whole_rel11`` finds at most 43.3 ps at TT on any register clock pin.
 
 Resets
 ======
@@ -164,7 +197,9 @@ stays low until 4 cycles after ``rst_n`` rises. Every case is listed in
 Scan
 ====
 
-Every flip-flop is on one of 16 chains, stitched by placement. The scan cells
+Every flip-flop is on one of 16 chains, stitched by placement and re-ordered
+by clock leaf once the tree is built, so that the flops of one leaf follow
+each other. The chains keep their lengths, ports and lockup latch. The scan cells
 shift through ``QN``, so a chain of odd length returns the stream inverted.
 Chain 8 starts in the ``hclk`` domain and passes to ``clk`` through a lockup
 latch (``scan_lockup_8_1``, after ``u_ahb_regs/lifetime[6]_reg``). Every other
@@ -178,7 +213,8 @@ chains               flip-flops domains        inverted
 5, 6, 11 to 14       486        clk            no
 ==================== ========== ============== ========
 
-Chain list of run ``runG``, 7,786 flip-flops in all.
+Chain list of run ``rel11`` (``cts_scan_chains.json`` of its tree stage),
+7,786 flip-flops in all.
 
 Each chain's last flip-flop reaches its ``scan_out`` pin through an AND gate
 with ``scan_en``, so every ``scan_out`` is low in functional mode, as the RTL
@@ -188,38 +224,40 @@ In shift mode the tester clocks ``clk`` and ``hclk`` together at 200 MHz
 (5.0 ns) on one edge, with ``scan_en`` high and both resets high. It may drive
 ``scan_in`` and ``scan_en`` up to 2.0 ns after the clock edge, and
 ``scan_out`` is valid 3.0 ns after it, both counted from the mean register
-arrival. Sign-off run ``whole_g`` gives the following worst slack in this
+arrival. Sign-off run ``whole_rel11`` gives the following worst slack in this
 mode.
 
 ===== ====== ==========
 check corner slack (ps)
 ===== ====== ==========
-setup SS     2340.7
-hold  FF     9.3
+setup SS     2341.8
+hold  FF     7.0
 ===== ====== ==========
 
 Power
 =====
 
-The workload draws 66.59 mW at TT in functional mode with both clocks at speed
-(sign-off run ``whole_g``, test ``workload``).
+The workload draws 66.72 mW at TT in functional mode with both clocks at speed
+(sign-off run ``whole_rel11``, test ``workload``), 0.13 mW more than release
+1.0's 66.59 mW: its clock tree draws 0.25 mW more, and its logic 0.15 mW less.
 
-=================== ==========
-group               power (mW)
-=================== ==========
-SRAMs               39.98
-clock tree          6.91
-registers           9.74
-combinational logic 9.96
-total               66.59
-=================== ==========
+=================== ========== ===========
+group               power (mW) release 1.0
+=================== ========== ===========
+SRAMs               39.98      39.98
+clock tree          7.16       6.91
+registers           9.77       9.74
+combinational logic 9.81       9.96
+total               66.72      66.59
+=================== ========== ===========
 
-Sign-off run ``whole_g`` counts 0.83 mW of leakage within the total.
+Sign-off run ``whole_rel11`` counts 0.83 mW of leakage within the total (0.83 mW in
+release 1.0).
 
 The block is fed only at its M9 straps, which are the supply pins of the
 abstract. The straps run north to south, 2.0 um wide at a pitch of 21.6 um for
 each net, with VSS and VDD alternating 10.8 um apart. In the abstract of run
-``runG`` there are 17 VDD straps (x 15.96 to 363.56 um, y 2.151 to 97.709 um)
+``rel11`` there are 17 VDD straps (x 15.96 to 363.56 um, y 2.151 to 97.709 um)
 and 18 VSS straps (x 5.16 to 374.36 um, y 2.151 to 97.479 um). The grid stage
 draws the M8 and M9 straps at their final width (``PDN_M9_WIDTH`` and
 ``PDN_M9_PITCH`` of the flow settings for M9), and no later stage changes them.
@@ -231,12 +269,12 @@ The top must connect to the straps at least that densely.
 ==== =============== ========================================================================
 rail static drop     worst point
 ==== =============== ========================================================================
-VDD  1.75% (12.2 mV) ``u_store/u_covariance_sram2/sram_clkbuf_410617`` at (356.616, 72.09) um
-VSS  1.67% (11.7 mV) ``u_store/u_covariance_sram2/sram_clkbuf_410617`` at (356.616, 71.82) um
+VDD  1.71% (12.0 mV) ``u_store/u_covariance_sram3/u_macro`` at (372.392, 46.08) um
+VSS  1.66% (11.6 mV) ``u_store/u_covariance_sram0/sram_clkbuf_210640`` at (237.222, 88.02) um
 ==== =============== ========================================================================
 
 Static drop within the block at TT with the workload's activity, sign-off run
-``whole_g``. The limit is 3% per rail, and the top's own drop adds to it.
+``whole_rel11``. The limit is 3% per rail, and the top's own drop adds to it.
 
 Limits of the models
 ====================
@@ -244,36 +282,36 @@ Limits of the models
 The SRAMs have a typical Liberty view only. Both corners use it with a 10%
 derate, so every figure that rests on an SRAM is an estimate. That covers the
 SRAM read paths, the hold buffers on their inputs and 39.98 mW of the power in
-sign-off run ``whole_g``. The kit has one extraction deck, so the SS and FF
+sign-off run ``whole_rel11``. The kit has one extraction deck, so the SS and FF
 SPEF files carry the same parasitics.
 
 Register file
 =============
 
-The solver's register file (``u_solver.u_register_file``) holds 19,133 cells of
-2,128.2 um2, of which 44 clock gates take 11.5 um2. For each read port the
+The solver's register file (``u_solver.u_register_file``) holds 18,100 cells of
+2,057.2 um2, of which 44 clock gates take 11.5 um2. For each read port the
 table gives the worst setup slack at SS from the port's address register
 through the read mux to its consumer's register.
 
 ==== ======================= ==========
 port use                     slack (ps)
 ==== ======================= ==========
-0    lane 0 operand a        11.5
-1    lane 0 operand b        17.8
-2    lane 1 operand a        14.9
-3    lane 1 operand b        14.2
-4    reciprocal unit (pivot) 11.1
-5    drain                   15.8
-r0   lane 0 reciprocal       171.8
-r1   lane 1 reciprocal       213.3
+0    lane 0 operand a        20.8
+1    lane 0 operand b        13.5
+2    lane 1 operand a        13.7
+3    lane 1 operand b        11.6
+4    reciprocal unit (pivot) 12.1
+5    drain                   14.4
+r0   lane 0 reciprocal       164.2
+r1   lane 1 reciprocal       208.5
 ==== ======================= ==========
 
-Register-file report on run ``runG``.
+Register-file report on run ``rel11``.
 
 Open points
 ===========
 
-Sign-off run ``whole_g`` passes. The electrical check passes in functional and
+Sign-off run ``whole_rel11`` passes. The electrical check passes in functional and
 shift mode at SS, TT and FF, against limits of 320 ps of slew and 23.04 fF of
 load, and every port, the scan inputs included, meets a buffer before any
 logic.
@@ -281,22 +319,22 @@ logic.
 ===== ====== =============== =============== =========
 mode  corner worst slew (ps) worst load (fF) pins over
 ===== ====== =============== =============== =========
-func  SS     285.0           12.03           0
-func  TT     244.8           12.70           0
-func  FF     237.2           13.67           0
-shift SS     285.0           12.03           0
-shift TT     244.8           12.70           0
-shift FF     237.2           13.67           0
+func  SS     283.8           11.89           0
+func  TT     247.5           12.56           0
+func  FF     250.2           13.53           0
+shift SS     283.8           11.89           0
+shift TT     247.5           12.56           0
+shift FF     250.2           13.53           0
 ===== ====== =============== =============== =========
 
-No point is open after sign-off run ``whole_g``. A few things lie outside what
+No point is open after sign-off run ``whole_rel11``. A few things lie outside what
 it covers. The kit has no antenna rules, so antennas were not checked. The DRC
-deck ran on 78 of the die's 390 windows, and 16 rules that the kit's stock
+deck ran on 78 of the die's 390 windows, and the rules that the kit's stock
 blocks also break were not judged. The kit has no LVS deck, so the GDS's metal
 and vias were traced to the cells' pins and no device was extracted. Sign-off
 does not prove the two hold false paths of the shift constraints on the
 crossing captures. The project's shift-exception check does, on the final
-netlist of run ``runG``: each of the 49 captures is a scan flip-flop whose
+netlist of run ``rel11``: each of the 49 captures is a scan flip-flop whose
 scan enable is ``scan_en`` through buffers, so in shift its D is never
 sampled. These exceptions do not reach the hand-off views, which hold the
 functional mode only.

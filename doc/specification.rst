@@ -584,3 +584,16 @@ above. Its layout was built by run ``runG`` and judged by sign-off run
 ``whole_g`` and the release run ``release_1_0``, which applies the release
 bars. Both ended with ``SIGNOFF PASS``, with nothing open. The runs' record
 *Closing run: port buffers, ECO rounds, release* gives the figures.
+
+Release 1.1 is commit ``962b0e3``, with the same RTL, outline, macros and
+placement. It changes the clock schedule after the tree: the scan chains are
+re-ordered by clock leaf, each SRAM is clocked early through a tap on the
+register tree, late leaves and early clock gates are balanced, and the ECO
+routes only the touched nets before its repair passes. Its layout was built
+by run ``rel11`` from a clean checkout with an empty build folder, and judged
+by sign-off run ``whole_rel11`` and the release run ``release_1_1``. Both
+ended with ``SIGNOFF PASS``. Release 1.1 changes the clock interface: the
+``clk`` insertion delay that the top matches is 373.3 ps at SS and 237.2 ps
+at FF, against 366.8 and 230.0 ps in release 1.0 (*Kiska-IRC integration
+notes*, section Clocks). The runs' record *Release 1.1: build and sign-off*
+gives the figures, and the targets that it misses.

@@ -120,7 +120,10 @@ first, the repairs of the same session then stopped on the estimate
 What was not run
 ----------------
 
-``dev_i`` stopped after global routing: neither change has been routed in
-detail, extracted or signed off, and release 1.1 holds neither. The
+``dev_i`` stopped after global routing: its detailed route, started at 6
+threads once the release build's ECO had ended, was stopped 27 minutes in
+when it and the release build's sign-off run left 1 GB of memory free.
+Neither change has been routed in detail, extracted or signed off, and
+release 1.1 holds neither. The
 balance was judged on one tree only (``runH``'s). The ECO probe judged the
 new split on estimates for the touched nets.

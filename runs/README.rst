@@ -70,6 +70,11 @@ runH        5568409    global rt. +4.7         0             +11.9  0        -- 
 runH        5568409    routed     -18.2        -0.09         +5.1   0        0     76,057 cells      2026-12-25_run_h.rst (before the ECO)
 runH        e3a917e    eco        +10.1        0             +6.2   0        0     76,068 cells      2026-12-25_run_h.rst (3 rounds, moved commit)
 dev_i       2e915fe    global rt. +8.5         0             +12.0  0        --    75,849 cells      2026-12-25_clock_spread.rst (runH's tree, 4 threads)
+rel11       962b0e3    clock tree +7.8         0             +10.4  --       --    75,615 cells      2026-12-25_release_1_1.rst
+rel11       962b0e3    global rt. +4.7         0             +11.9  0        --    76,057 cells      2026-12-25_release_1_1.rst
+rel11       962b0e3    routed     -18.2        -0.09         +5.1   0        0     76,057 cells      2026-12-25_release_1_1.rst (before the ECO)
+rel11       962b0e3    eco        +10.1        0             +6.2   0        0     76,068 cells      2026-12-25_release_1_1.rst (3 rounds)
+release_1_1 962b0e3    release    +10.1        0             +7.0   --       0     38,349 um2 die    2026-12-25_release_1_1.rst (PASS, --release)
 =========== ========== ========== ============ ============= ====== ======== ===== ================= =========================================
 
 The die of run ``lead_l2`` is 382.8 x 99.1 um (core 378.4 x 94.8 um, 35,864 um2)
