@@ -235,7 +235,9 @@ and its lead on the launching registers at SS, TT and FF, and compares the
 `clk` mean with release 1.0's. The clock-tree, global-route and ECO stages
 add to their summaries the hold buffers counted by the pin that each chain
 ends at (`flow/scripts/hold_buffers.py`), and the clock-tree stage checks
-the re-ordered scan chains. `make model` also runs the tests of that count
+the re-ordered scan chains. Since commit `2e915fe` (after release 1.1) the
+global-route stage first balances the register tree on a global route in a
+session of its own (`flow/grt_balance.tcl`, `GRT_BALANCE`). `make model` also runs the tests of that count
 (`tests/flow`) and of the clock report's SRAM rows (`tests/clock`).
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`. Other
 targets: `make place` (or any stage: synth, floorplan, pdn, scan, gpl, stitch,
