@@ -117,13 +117,35 @@ first, the repairs of the same session then stopped on the estimate
 (EST-0104, inconsistent parasitics state), so the balance now writes
 ``grt_balanced.odb`` and the stage's own session starts from it.
 
+Routed (run ``dev_i``)
+----------------------
+
+After the release build had ended, ``dev_i``'s global-route database was
+routed in detail with 8 threads (3,408 s, 29.3 GB; the stamps' thread count
+was moved from 4 to 8 by hand, so the global route itself is the 4-thread
+one above), and the clock report of ``make signoff`` read the routed
+database with the route stage's SPEF at every corner, before any ECO::
+
+    clk   SS     7698      347.6    401.4    366.6     53.8
+    clk   TT     7698      263.8    309.1    278.5     45.3
+    clk   FF     7698      214.4    257.8    229.3     43.4
+    The clk register mean at SS is 366.6 ps, -0.2 ps from release 1.0's 366.8 ps.
+    The clk register mean at FF is 229.3 ps, -0.7 ps from release 1.0's 230.0 ps.
+
+The spread is within the targets of 60 ps at SS and 50 ps at FF, and the mean
+within 1 ps of release 1.0's, where release 1.1 reads 93.4 and 78.4 ps of
+spread and a mean of 373.3 and 237.2 ps on its final extraction. The store
+still spreads most (53.5 ps at SS), the lanes 32.0 and 34.3 ps. The six SRAM
+clock pins read 19.1 to 20.6 ps of slew at TT and lead their launching
+registers by 63.2 to 91.6 ps at SS and 38.4 to 58.0 ps at FF.
+
 What was not run
 ----------------
 
-``dev_i`` stopped after global routing: its detailed route, started at 6
-threads once the release build's ECO had ended, was stopped 27 minutes in
-when it and the release build's sign-off run left 1 GB of memory free.
-Neither change has been routed in detail, extracted or signed off, and
-release 1.1 holds neither. The
+``dev_i`` has not run the ECO, the final stage or sign-off, so its routed
+timing, its ECO's clock-slew splits and its power are not known, and release
+1.1 holds neither change. A first detailed route of ``dev_i`` (6 threads),
+started once the release build's ECO had ended, was stopped 27 minutes in,
+when it and the release build's sign-off run left 1 GB of memory free. The
 balance was judged on one tree only (``runH``'s). The ECO probe judged the
 new split on estimates for the touched nets.

@@ -319,9 +319,10 @@ What was not run
 The DRC deck ran on 78 of the die's 390 windows, as in every sign-off run.
 The balance on the global routes and the ECO split beside the leaf (commits
 ``2e915fe`` and ``21c7c76``) came after this build had started and are not
-in release 1.1. The detailed route of run ``dev_i`` (6 threads) began when
+in release 1.1. A first detailed route of run ``dev_i`` (6 threads) began when
 this build's ECO had ended and was stopped 27 minutes in, when it and this
-build's sign-off run left 1 GB of memory free; it was not run again, so
-``dev_i`` has no routed or extracted figures. The picture
+build's sign-off run left 1 GB of memory free; ``dev_i`` was routed again
+after this build had ended (record *Clock spread on the routes: its causes,
+and two fixes*). The picture
 ``doc/images/layout.png`` is drawn from this build's ``final.gds`` by
 ``flow/layout_image.py``.

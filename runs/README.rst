@@ -70,6 +70,7 @@ runH        5568409    global rt. +4.7         0             +11.9  0        -- 
 runH        5568409    routed     -18.2        -0.09         +5.1   0        0     76,057 cells      2026-12-25_run_h.rst (before the ECO)
 runH        e3a917e    eco        +10.1        0             +6.2   0        0     76,068 cells      2026-12-25_run_h.rst (3 rounds, moved commit)
 dev_i       2e915fe    global rt. +8.5         0             +12.0  0        --    75,849 cells      2026-12-25_clock_spread.rst (runH's tree, 4 threads)
+dev_i       21c7c76    routed     --           --            --     0        0     75,849 cells      2026-12-25_clock_spread.rst (clk spread 53.8 ps extracted)
 rel11       962b0e3    clock tree +7.8         0             +10.4  --       --    75,615 cells      2026-12-25_release_1_1.rst
 rel11       962b0e3    global rt. +4.7         0             +11.9  0        --    76,057 cells      2026-12-25_release_1_1.rst
 rel11       962b0e3    routed     -18.2        -0.09         +5.1   0        0     76,057 cells      2026-12-25_release_1_1.rst (before the ECO)

@@ -102,11 +102,15 @@ What limits the missed targets, and what was tried:
   reads 100.1 and 95.7 ps); and the ECO split beside the leaf (commit
   `21c7c76`: 78.6 and 65.2 ps at SS and FF on the routed parasitics of run
   `runH` in a probe). The last two came after the release build had
-  started, and neither has been routed, extracted or signed off.
+  started. Run `dev_i` was then routed in detail: on the route stage's
+  extraction, before any ECO, its spread is 53.8 ps at SS and 43.4 ps at
+  FF, within the targets, and its mean 366.6 and 229.3 ps, within 1 ps of
+  release 1.0's. It has not run the ECO, the final stage or sign-off, so it
+  is not a release.
 - **`clk` mean** (+6.5 and +7.2 ps). The SRAM taps' load moves it; the
-  BUFx12f entry buffer took back 2.4 ps at SS and nothing at FF. On the
-  global routes `dev_i`'s balance reads the mean 8.6 ps at SS and 9.3 ps at
-  FF earlier than the release's tree.
+  BUFx12f entry buffer took back 2.4 ps at SS and nothing at FF. With the
+  balance on the global routes, `dev_i`'s routed mean is 366.6 and 229.3 ps
+  (above), so the next build should hold the interface of release 1.0.
 - **SRAM-input hold buffers** (169). Five variants of the tap: BUFx12f
   taps (130 and 197, mean +8.5 ps), BUFx4f taps (169, released), six levels
   (191) and BUFx12f where the lead falls short (126, mean +6.2 ps at FF). The
