@@ -49,9 +49,11 @@ proc split_clock_leaves {misses cell} {
       }
     }
     if {$leaf eq {} || ![string match BUF* [[$leaf getMaster] getName]]} {
+      # Named by round as well, so that a later round's names are new
       insert_buffer -buffer_cell $cell -load_pins $pins \
         -location [list [um $x] [um $y]] \
-        -buffer_name eco_clock_buffer_$added -net_name eco_clock_net_$added
+        -buffer_name [format "eco_clock_buffer_%d_%d" $::round $added] \
+        -net_name [format "eco_clock_net_%d_%d" $::round $added]
       puts "eco: $count clock pins of $net moved to a buffer below it"
       incr added
       continue

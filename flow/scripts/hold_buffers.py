@@ -15,7 +15,8 @@ ODB_MAGIC = b"EHTABDAN"
 # module it lands in (u_store/hold10656), at the clock-tree stage, at global
 # routing and in the ECO rounds alike. The name is what marks a hold buffer,
 # since a later repair may resize its cell. The ECO's insert_buffer cells are
-# named eco_clock_buffer_<N> and split clock leaves, so they are not counted.
+# named eco_clock_buffer_<round>_<N> and split clock leaves, so they are not
+# counted.
 HOLD_NAME = re.compile(r"(^|/)hold\d+$")
 
 # The ASAP7 flops are DFF* and SDF*. Latches (DLL*, DHL*) and the AND4, AND5,
