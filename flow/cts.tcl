@@ -42,6 +42,11 @@ if {[setting CLUSTER_SIZE] ne ""} {
 if {[setting BALANCE_LEVELS]} {
   lappend options -balance_levels
 }
+# Leaf buffer: the tree builder's clusters of registers are driven by this
+# cell where it is set, and by the first of CTS_BUFFERS where it is empty
+if {[setting SINK_BUFFER] ne ""} {
+  lappend options -sink_clustering_buffer [setting SINK_BUFFER]
+}
 clock_tree_synthesis {*}$options -sink_clustering_enable -repair_clock_nets
 
 # Clock entry trim: the first buffer after the clk port drives the wire to
