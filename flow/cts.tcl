@@ -61,6 +61,39 @@ foreach iterm [$entry_net getITerms] {
   }
 }
 
+# Leaf sizing: with a small leaf buffer (CTS_SINK_BUFFER), each leaf whose
+# register clock pins see more than CTS_SINK_SLEW_PS of slew at SS on the
+# placement estimate takes the tree's own buffer (the first of CTS_BUFFERS).
+# The tree builder sizes no leaf: with BUFx6f leaves, 7 leaves of 9 to 20
+# registers read 56 to 71 ps at SS (run dev_pa), over the ECO's 55 ps.
+if {[setting SINK_BUFFER] ne "" && [setting SINK_SLEW_PS] > 0} {
+  estimate_parasitics -placement
+  set_propagated_clock [all_clocks]
+  set large [[ord::get_db] findMaster [lindex [setting BUFFERS] 0]]
+  set leaves 0
+  set resized {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne [setting SINK_BUFFER]} continue
+    incr leaves
+    set net [[$inst findITerm Y] getNet]
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst > [setting SINK_SLEW_PS]} {
+      lappend resized [format "%s (%.1f ps)" [$inst getName] $worst]
+    }
+  }
+  foreach entry $resized {
+    [$block findInst [lindex $entry 0]] swapMaster $large
+  }
+  puts "leaf sizing: [llength $resized] of $leaves leaves to [$large getName]: [join $resized {, }]"
+  unset_propagated_clock [all_clocks]
+}
+
 source $::env(FLOW_DIR)/cts_balance.tcl
 source $::env(FLOW_DIR)/cts_sram_clocks.tcl
 source $::env(FLOW_DIR)/scan_reorder.tcl

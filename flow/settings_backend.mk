@@ -3,7 +3,9 @@
 # Clock tree
 CTS_BUFFERS := BUFx12f_ASAP7_75t_L
 CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+# Leaf buffer, and the slew at SS above which a leaf takes the tree's buffer
 CTS_SINK_BUFFER :=
+CTS_SINK_SLEW_PS := 45
 # Leaf clusters: at most 20 sinks within 25 um. With the tool's defaults a
 # leaf of run runC drove 16 store flops at 92 ps of slew at TT (limit 60).
 CTS_CLUSTER_SIZE := 20
