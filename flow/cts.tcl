@@ -72,6 +72,7 @@ if {[setting SINK_BUFFER] ne "" && [setting SINK_SLEW_PS] > 0} {
   set large [[ord::get_db] findMaster [lindex [setting BUFFERS] 0]]
   set leaves 0
   set resized {}
+  set to_resize {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne [setting SINK_BUFFER]} continue
     incr leaves
@@ -85,10 +86,11 @@ if {[setting SINK_BUFFER] ne "" && [setting SINK_SLEW_PS] > 0} {
     }
     if {$worst > [setting SINK_SLEW_PS]} {
       lappend resized [format "%s (%.1f ps)" [$inst getName] $worst]
+      lappend to_resize $inst
     }
   }
-  foreach entry $resized {
-    [$block findInst [lindex $entry 0]] swapMaster $large
+  foreach inst $to_resize {
+    $inst swapMaster $large
   }
   puts "leaf sizing: [llength $resized] of $leaves leaves to [$large getName]: [join $resized {, }]"
   unset_propagated_clock [all_clocks]
