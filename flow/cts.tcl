@@ -75,8 +75,10 @@ if {[setting SINK_BUFFER] ne "" && [setting SINK_SLEW_PS] > 0} {
   set to_resize {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne [setting SINK_BUFFER]} continue
-    incr leaves
+    # Placement's repair buffers may be of the same cell: only the tree's
     set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    incr leaves
     set worst 0.0
     foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
       set slew [get_property $pin slew_max]
