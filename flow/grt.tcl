@@ -112,6 +112,14 @@ estimate_parasitics -global_routing
 if {[setting REPAIR_SETUP]} {
   repair_timing -setup -setup_margin [setting SETUP_MARGIN_PS] -repair_tns 100 -verbose
 }
+# Power recovery: cells on paths with setup slack beyond the margin are
+# downsized or moved to a higher threshold, ahead of hold repair, which the
+# slower cells help
+if {[setting RECOVER_POWER_PCT] > 0} {
+  report_power_lines "before power recovery"
+  repair_timing -recover_power [setting RECOVER_POWER_PCT] -setup_margin [setting SETUP_MARGIN_PS] -verbose
+  report_power_lines "after power recovery"
+}
 repair_hold [setting HOLD_MARGIN_PS] [setting SCAN_HOLD_MARGIN_PS] [setting MAX_BUFFER_PERCENT]
 global_route -start_incremental
 detailed_placement

@@ -55,6 +55,8 @@ GRT_REPAIR_SETUP := 1
 # with RVT and LVT alone (closing run at commit 199720e)
 GRT_SLVT := 1
 GRT_SETUP_MARGIN_PS := 10
+# Power recovery at global routing, in percent of the paths with slack (0: off)
+GRT_RECOVER_POWER_PCT := 0
 GRT_HOLD_MARGIN_PS := 20
 GRT_SCAN_HOLD_MARGIN_PS := 12
 GRT_MAX_BUFFER_PERCENT := 30
