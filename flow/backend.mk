@@ -43,7 +43,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.hash
 
 # Global routing
 $(BUILD)/grt.hash: $(BUILD)/cts.odb FORCE
-	$(call stamp,$< $(FLOW)/common.tcl $(FLOW)/report.tcl $(FLOW)/grt.tcl $(FLOW)/grt_balance.tcl $(FUNC_SDC),$(COMMON) PLACE_CLOCK_WIRE_LAYER PLACE_INPUT_BUFFER_SKIP PLACE_PORT_BUFFER_DISTANCE_REPAIRED $(filter GRT_%,$(.VARIABLES)))
+	$(call stamp,$< $(FLOW)/common.tcl $(FLOW)/report.tcl $(FLOW)/grt.tcl $(FLOW)/grt_balance.tcl $(FLOW)/power_lines.tcl $(FUNC_SDC),$(COMMON) PLACE_CLOCK_WIRE_LAYER PLACE_INPUT_BUFFER_SKIP PLACE_PORT_BUFFER_DISTANCE_REPAIRED $(filter GRT_%,$(.VARIABLES)))
 
 $(BUILD)/grt.odb: $(BUILD)/grt.hash
 	$(if $(filter 1,$(GRT_BALANCE)),$(call run,grt_balance,env GRT_STEP=balance $(OPENROAD) $(FLOW)/grt.tcl))

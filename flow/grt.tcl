@@ -1,6 +1,7 @@
 # Global routing of kiska_irc, with repair against its parasitics
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/power_lines.tcl
 
 proc setting {name} {
   return $::env(GRT_$name)

@@ -121,15 +121,3 @@ proc repair_hold {margin scan_margin max_percent} {
   repair_timing -hold -hold_margin $scan_margin -max_buffer_percent $max_percent -verbose
   return [list $added [rsz::hold_buffer_count]]
 }
-
-# Power estimate at SS and FF on the current parasitics, with the tool's
-# default activity (0.1 on inputs, propagated), by group in mW. An estimate
-# for comparing two states of one session; sign-off's figure comes from a
-# simulated workload at TT.
-proc report_power_lines {label} {
-  foreach scene {slow fast} {
-    set total [sta::design_power [sta::find_scene $scene]]
-    puts [format "power %s, %s: total %.3f mW" $label $scene [expr {[lindex $total 3] * 1e3}]]
-  }
-  report_power -scene slow
-}

@@ -4,6 +4,7 @@
 # make -f flow/Makefile tcl SCRIPT=flow/probes/power_estimate.tcl BUILD=<build>/flow DB=<odb>
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/power_lines.tcl
 read_db $::env(DB)
 set ::scan_enable_free 1
 set ::clock_tree_built 1
