@@ -196,6 +196,20 @@ dict for {name tap} $sram_taps {
   if {[lindex [dict get $lead fast] 0] < $lead_target} {
     puts "WARNING: $name reaches its top level short of its lead"
   }
+  # A tap that leads by less than CTS_SRAM_SHORT_LEAD_PS at FF at its top
+  # level drives its wire with CTS_SRAM_SHORT_BUFFER. On the tree of run
+  # dev_i every SRAM-input hold buffer lay on the store's two east SRAMs,
+  # which led by 24 to 29 ps at FF; the ingress SRAMs led by 40 to 46 ps and
+  # took none. Only the short taps take the larger cell, since each one's
+  # input loads the register tree and moves the register mean.
+  set short_lead [setting SRAM_SHORT_LEAD_PS]
+  if {$short_lead > 0 && [lindex [dict get $lead fast] 0] < $short_lead} {
+    $tap swapMaster [[ord::get_db] findMaster [setting SRAM_SHORT_BUFFER]]
+    estimate_parasitics -placement
+    set lead [sram_lead $inst $registers]
+    puts [format "sram clock: %s tap %s to %s, leads by %.1f ps at SS and %.1f ps at FF" \
+      $name [$tap getName] [setting SRAM_SHORT_BUFFER] [lindex [dict get $lead slow] 0] [lindex [dict get $lead fast] 0]]
+  }
 }
 
 # Lead and timing sums of each SRAM, for the stage summary. The SRAMs have a

@@ -40,6 +40,10 @@ CTS_SRAM_BUFFER := BUFx12f_ASAP7_75t_L
 CTS_SRAM_TAP_BUFFER := BUFx4f_ASAP7_75t_L
 CTS_SRAM_LEAD_PS := 55
 CTS_SRAM_MAX_LEVEL := 5
+# A tap still short of this lead at FF at its top level takes the larger cell
+# (0: off)
+CTS_SRAM_SHORT_LEAD_PS := 0
+CTS_SRAM_SHORT_BUFFER := BUFx12f_ASAP7_75t_L
 
 # Global routing: signals and clocks on M2 to M7, M1 for pin access only,
 # and M8 and M9 left to the power grid
