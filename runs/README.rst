@@ -76,6 +76,16 @@ rel11       962b0e3    global rt. +4.7         0             +11.9  0        -- 
 rel11       962b0e3    routed     -18.2        -0.09         +5.1   0        0     76,057 cells      2026-12-25_release_1_1.rst (before the ECO)
 rel11       962b0e3    eco        +10.1        0             +6.2   0        0     76,068 cells      2026-12-25_release_1_1.rst (3 rounds)
 release_1_1 962b0e3    release    +10.1        0             +7.0   --       0     38,349 um2 die    2026-12-25_release_1_1.rst (PASS, --release)
+dev_pa      a3ded34    clock tree +5.8         0             +10.4  --       --    75,663 cells      2026-12-25_power_sram_balance.rst (BUFx6f leaves)
+dev_pa      a3ded34    global rt. +9.7         0             +12.2  0        --    75,951 cells      2026-12-25_power_sram_balance.rst
+dev_pa2     255c91a    global rt. +7.8         0             +12.3  0        --    75,987 cells      2026-12-25_power_sram_balance.rst
+dev_pb      6341bb3    clock tree +6.8         0             +12.1  --       --    75,674 cells      2026-12-25_power_sram_balance.rst (leaves sized)
+dev_pb      6341bb3    global rt. +10.0        0             +12.0  0        --    75,963 cells      2026-12-25_power_sram_balance.rst
+dev_pc      1c236ae    global rt. +2.9         0             +12.1  0        --    75,849 cells      2026-12-25_power_sram_balance.rst (power recovery)
+dev_ps      d6d2987    clock tree +5.4         0             +10.4  --       --    75,408 cells      2026-12-25_power_sram_balance.rst (short SRAM taps)
+dev_ps      d6d2987    global rt. +3.8         0             +12.0  0        --    75,830 cells      2026-12-25_power_sram_balance.rst
+dev_ps2     255c91a    global rt. +8.5         0             +12.0  0        --    75,722 cells      2026-12-25_power_sram_balance.rst
+dev_pd      255c91a    global rt. +8.6         0             +12.0  0        --    75,857 cells      2026-12-25_power_sram_balance.rst (dev_i's tree)
 =========== ========== ========== ============ ============= ====== ======== ===== ================= =========================================
 
 The die of run ``lead_l2`` is 382.8 x 99.1 um (core 378.4 x 94.8 um, 35,864 um2)
