@@ -148,8 +148,10 @@ launching registers by 29.6 and 28.6 ps at FF; the ingress SRAMs lead by 42.2
 and 45.9 ps and have none (``flow/probes/sram_hold_buffers.py``, which
 counts from each SRAM input back through repeaters, on the tree-stage
 databases of ``dev_i`` and ``dev_pa``: 87 and 195 on ``dev_i``'s two east
-SRAMs and none on the others; a buffer that feeds several inputs counts once
-for each, so the sum exceeds the stage count's 169). Release 1.1's variant ``dev_g`` gave four taps a
+SRAMs and none on the others; it takes a buffer once for each input that it
+reaches, where the stage's count takes each chain once by the class of its
+end, and the two were not reconciled: 282 against 169 on ``dev_i``, 126
+against 126 on ``dev_ps``). Release 1.1's variant ``dev_g`` gave four taps a
 BUFx12f and moved the mean 6.2 ps at FF. ``dev_ps`` gives the larger cell
 only to the taps that stay below 35 ps: the two east SRAMs' leads rose to
 38.7 and 36.6 ps at FF, the SRAM-input hold buffers after the tree fell from
