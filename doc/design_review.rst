@@ -354,7 +354,10 @@ R3                           on the final extraction of run ``rel11`` the clock
                              ps at FF (373.3 and 237.2 ps) than release 1.0's, past
                              the 5 ps, so release 1.1 is handed off as an interface
                              change (README and *Kiska-IRC integration notes*,
-                             section Clocks)
+                             section Clocks). Run ``rel12`` (commit ``b3eed33``,
+                             with the balance on the global routes; not signed
+                             off, one hold miss at SS) reads 367.5 and 230.1 ps on
+                             its final extraction, within 5 ps of release 1.0's
 R4                           the clock report's SRAM rows fail on a slew over the
                              limit, a missing pin, a missing slew or lead and a
                              missing mean (``tests/clock``, run by ``make model``); the

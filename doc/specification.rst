@@ -597,3 +597,8 @@ ended with ``SIGNOFF PASS``. Release 1.1 changes the clock interface: the
 at FF, against 366.8 and 230.0 ps in release 1.0 (*Kiska-IRC integration
 notes*, section Clocks). The runs' record *Release 1.1: build and sign-off*
 gives the figures, and the targets that it misses.
+
+Commit ``b3eed33`` was built as release 1.2 in the same way (run ``rel12``)
+and failed sign-off on one hold path at SS (-0.2 ps), so it is not a
+release; release 1.1 stands. The runs' record *Build of release 1.2:
+sign-off fails on one hold path, and its fix* gives the figures.

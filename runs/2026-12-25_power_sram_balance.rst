@@ -2,8 +2,10 @@
 Power levers, short SRAM taps and a balance on fresh global routes
 ===================================================================
 
-Development runs made while release 1.2 was built, each from the placement
-of run ``dev_i`` (the release's own placement) with 4 threads, judged at the
+Development runs made while commit ``b3eed33`` was built as release 1.2
+(run ``rel12``, record *Build of release 1.2: sign-off fails on one hold
+path, and its fix*), each from the placement of run ``dev_i`` (that build's
+own placement) with 4 threads, judged at the
 clock-tree and global-route stages. None of them was routed in detail. They
 aim at the two targets that release 1.1 missed and that the balance on the
 global routes does not touch: the workload power (below 66.59 mW at TT) and
@@ -19,8 +21,8 @@ tree where the run keeps it, for example::
 
 ``dev_pa``, ``dev_pb``, ``dev_pc`` and ``dev_ps`` ran before the balance on
 fresh routes was written, with the balance of commit ``2e915fe``;
-``dev_pa2``, ``dev_ps2`` and ``dev_pd`` ran with it, as in commit
-``255c91a``.
+``dev_pa2``, ``dev_ps2``, ``dev_pd``, ``dev_pe`` and ``dev_pf`` ran with it,
+as in commit ``255c91a``.
 
 Where the power goes
 --------------------
@@ -72,6 +74,12 @@ run         change against ``dev_i``                  settings on make's command
             the store's two east SRAMs
 ``dev_pd``  ``dev_i``'s tree; the balance on fresh    none
             global routes (below)
+``dev_pe``  BUFx6f leaves of at most 16 registers     as ``dev_pa``, and
+            within 20 um                              ``CTS_CLUSTER_SIZE=16``
+                                                      ``CTS_CLUSTER_DIAMETER=20``
+``dev_pf``  BUFx6f leaves of at most 12 registers     as ``dev_pa``, and
+            within 18 um                              ``CTS_CLUSTER_SIZE=12``
+                                                      ``CTS_CLUSTER_DIAMETER=18``
 =========== ========================================= ===================================
 
 Tree stage (placement estimate; hold buffers by chain end: scan inputs /
@@ -85,6 +93,8 @@ run         spread SS / mean SS / FF  hold buffers after the tree      clock (mW
 ``dev_pa``  43.7 / 41.7 380.9 / 234.5 1,365 (111 / 180 / 341 / 733)    4.63
 ``dev_pb``  66.9 / 63.7 374.6 / 233.2 1,419 (104 / 181 / 368 / 766)    4.58
 ``dev_ps``  38.6 / 37.0 383.8 / 238.6 1,108 (122 / 126 / 318 / 542)    5.86
+``dev_pe``  35.5 / 35.3 381.9 / 235.5 1,191 (130 / 201 / 235 / 625)    5.00
+``dev_pf``  44.4 / 42.3 383.0 / 236.9 1,305 (138 / 197 / 258 / 712)    5.76
 =========== =========== ============= ================================ ===========
 
 Global-route stage (after its repairs; ``dev_pa2`` and ``dev_ps2`` are
@@ -133,11 +143,26 @@ higher thresholds and smaller sizes) and took 0.53 mW off an estimate of
 Scaled to the workload's 9.81 mW of logic, that is about 0.03 mW, a quarter
 of the 0.13 mW that release 1.1 missed by.
 
-So three changes aimed at power were tried and none is fit for a build: the
-leaf buffer saves enough but breaks the tree's balance, which the tree and
-global-route balances do not restore, and power recovery saves too little.
-A tree built with the small leaf and balanced by the tree builder itself,
-with early leaves delayed as well as late ones split, was not tried.
+Smaller clusters for the small leaf. With BUFx6f leaves of at most 16
+registers within 20 um (``dev_pe``: ``CTS_CLUSTER_SIZE=16
+CTS_CLUSTER_DIAMETER=20`` beside the leaf settings of ``dev_pa``) the tree
+stage matches ``dev_i``: 35.5 and 35.3 ps of spread, a mean of 381.9 and
+235.5 ps, 1,191 hold buffers after the tree (scan 130, SRAM 201, D 235,
+other 625), the worst register clock pin at 49.1 ps of slew at SS, and the
+clock group's estimate at 5.00 mW against 5.85 (15% less). On the first
+global route, though, it read 64.6 ps of spread at SS (``dev_i``: 100.1),
+and the balance made it worse: its first pass's 12 splits read 81.0 ps on
+the next fresh route, and after the second pass 84.8 and 74.8 ps, with the
+mean at 418.1 and 262.6 ps (``dev_pd``: 403.7 and 251.8). Most of its splits
+were of leaves, and each copy's input adds a pin to the net above it. With
+at most 12 registers within 18 um (``dev_pf``) the tree stage read 44.4 ps
+of spread and the clock group 5.76 mW; it was stopped before the balance.
+
+So four changes aimed at power were tried and none is fit for a build: the
+small leaf saves enough at the tree stage, but no variant of it kept the
+tree balanced on the global routes, and power recovery saves too little. A
+balance that counts the load its copies add above them, or a tree whose
+global routes stay put (below), was not tried.
 
 Short SRAM taps
 ---------------
@@ -177,7 +202,7 @@ on a fresh route of the whole design (commit ``255c91a``). On ``dev_ps``
 the stage's final figures then equal those after the balance, line for line
 (59.2 and 53.1 ps of spread, mean 414.0 and 260.6 ps at SS and FF).
 
-On ``dev_i``'s own tree, which release 1.2 builds, the balance on fresh
+On ``dev_i``'s own tree, which run ``rel12`` built, the balance on fresh
 routes (``dev_pd``) ends the global-route stage with 46.7 ps of spread at SS
 and 34.9 ps at FF, against ``dev_i``'s 55.1 and 47.6 ps, and its mean 1.9
 ps earlier at SS and 1.5 ps at FF. Its passes split 15 and 5 nets, as
@@ -197,7 +222,7 @@ kept, in every session) would make both figures steady; it was not tried.
 What the next build takes
 -------------------------
 
-Main after release 1.2 keeps the balance on fresh routes on (``GRT_BALANCE``,
+Main after ``b3eed33`` keeps the balance on fresh routes on (``GRT_BALANCE``,
 commit ``255c91a``), judged on ``dev_pd`` above and not yet routed in detail.
 The leaf buffer (``CTS_SINK_BUFFER``, ``CTS_SINK_SLEW_PS``), power recovery
 (``GRT_RECOVER_POWER_PCT``) and the short SRAM taps

@@ -76,6 +76,14 @@ rel11       962b0e3    global rt. +4.7         0             +11.9  0        -- 
 rel11       962b0e3    routed     -18.2        -0.09         +5.1   0        0     76,057 cells      2026-12-25_release_1_1.rst (before the ECO)
 rel11       962b0e3    eco        +10.1        0             +6.2   0        0     76,068 cells      2026-12-25_release_1_1.rst (3 rounds)
 release_1_1 962b0e3    release    +10.1        0             +7.0   --       0     38,349 um2 die    2026-12-25_release_1_1.rst (PASS, --release)
+rel12       b3eed33    clock tree +7.8         0             +10.4  --       --    75,615 cells      2026-12-25_build_1_2.rst
+rel12       b3eed33    global rt. +8.5         0             +12.0  0        --    75,849 cells      2026-12-25_build_1_2.rst
+rel12       b3eed33    routed     -24.2        -0.18         +5.9   0        0     75,849 cells      2026-12-25_build_1_2.rst (before the ECO)
+rel12       b3eed33    eco        +6.5         0             +6.1   0        0     75,857 cells      2026-12-25_build_1_2.rst (1 repair round)
+whole_rel12 b3eed33    sign-off   +6.5         0             -0.2   --       0     38,349 um2 die    2026-12-25_build_1_2.rst (FAIL: slack, hold at SS)
+release_1_2 b3eed33    release    +6.5         0             -0.2   --       0     38,349 um2 die    2026-12-25_build_1_2.rst (FAIL: slack, --release)
+fix12       b3eed33+   eco        +6.5         0             +6.2   0        0     75,858 cells      2026-12-25_build_1_2.rst (3f19309 on rel12's route)
+whole_fix12 b3eed33+   sign-off   +6.5         0             +6.7   --       0     38,349 um2 die    2026-12-25_build_1_2.rst (PASS)
 dev_pa      a3ded34    clock tree +5.8         0             +10.4  --       --    75,663 cells      2026-12-25_power_sram_balance.rst (BUFx6f leaves)
 dev_pa      a3ded34    global rt. +9.7         0             +12.2  0        --    75,951 cells      2026-12-25_power_sram_balance.rst
 dev_pa2     255c91a    global rt. +7.8         0             +12.3  0        --    75,987 cells      2026-12-25_power_sram_balance.rst

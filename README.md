@@ -29,10 +29,14 @@ cells and 8,317 hold buffers after the tree, 83,501 cells after global
 routing). Release 1.1 is built the same way from `962b0e3`.
 
 Commits after `962b0e3` change the flow for the next build and are not
-released: the register-tree balance on the global routes (`2e915fe`) and
-the ECO's clock-slew split beside the leaf (`21c7c76`). The record *Clock
-spread on the routes: its causes, and two fixes* gives what they were
-judged on.
+released. Commit `b3eed33`, with the register-tree balance on the global
+routes (`2e915fe`) and the ECO's clock-slew split beside the leaf
+(`21c7c76`), was built as release 1.2 in the same way (run `rel12`), and
+its sign-off run `whole_rel12` failed: one hold path at SS misses by 0.2 ps
+(section *Release 1.2 build: not signed off* below). It is not a release.
+Main after it holds the fix of that miss (`3f19309`), the balance judged on
+fresh global routes (`255c91a`), and, off by default, three power levers
+and a larger tap for the SRAMs that lead least.
 
 The RTL is frozen at commit `7b839c3` with the three changes listed in the
 specification's RTL freeze section. The outline is a core of 380.592 x
@@ -120,11 +124,92 @@ What limits the missed targets, and what was tried:
   into the store may have room that the estimate did not show).
 - **Power** (0.13 mW over). The clock tree's 0.25 mW more, from the balance
   buffers and the SRAM taps, outweighs the 0.15 mW that the fewer hold
-  buffers save. No change aimed at power was tried.
+  buffers save. No change aimed at power was tried for release 1.1; the
+  next section gives those tried since.
 
 The records *Clock schedule and hold recovery: development runs*, *Run
 runH: the first build of the 1.1 schedule* and *Clock spread on the routes:
 its causes, and two fixes* in `runs/` give the runs.
+
+## Release 1.2 build: not signed off
+
+Run `rel12` built commit `b3eed33` from a clean clone with an empty
+`build/`, with 8 threads, as release 1.1 was built. It differs from release
+1.1 in the register-tree balance on the global routes and in the ECO's
+clock-slew split (which found nothing to split). Up to detailed routing it
+equals development run `dev_i`. Its sign-off run `whole_rel12` ended
+`SIGNOFF FAIL kiska_irc (not signed off): 27 passed; failed: slack`, and the
+release run `release_1_2` ended `SIGNOFF FAIL kiska_irc (not signed off): 28 passed; failed: slack`. The one miss is a hold path at SS, in
+func and shift: from the port `scan_in[9]` to the scan input of
+`u_solver/u_register_file/g_entry[13].value[23]_reg`, by 0.2 ps. The ECO
+had judged hold with both corners loaded, where the port budgets count from
+another reference register (`u_solver/u_shrink/word[356]_reg`, against
+`single_real[11]_reg` with SS alone) and the path read 0.0 ps; the flow's
+own final timing, one view a session, read -0.2 ps and did not stop the
+build. The record *Build of release 1.2: sign-off fails on one hold path,
+and its fix* in `runs/` gives the build's figures.
+
+The fix (`3f19309`) judges each ECO round's result again in each mode at
+each corner, one view a session as sign-off does, buffers each hold
+endpoint found under 3 ps there in the next round, and fails the stage if
+any remain. Run `fix12` applied it to `rel12`'s own routed database (a
+worktree of `b3eed33` with `3f19309` on top, holding `rel12`'s stages up to
+detailed routing): its ECO's judge found that one endpoint (-0.2 ps at SS),
+its second round buffered it and routed 2 nets again, and its sign-off run
+`whole_fix12` ended `SIGNOFF PASS kiska_irc: 29 passed`, with hold at +14.8
+ps at SS and +6.7 ps at FF. It is a development run and no release: a
+build of a commit with the fix, from a clean clone, is the next release.
+
+| figure | target | release 1.0 | release 1.1 | build `rel12` | |
+|---|---|---|---|---|---|
+| hold buffers at SRAM inputs, after the tree | at most 150 | 703 (`r10`) | 169 | 169 | missed |
+| hold buffers, all stages | at most 3,000 | 9,097 | 1,578 | 1,374 | met |
+| cells, routed | at most 78,000 | 83,517 | 76,068 | 75,857 | met |
+| `clk` spread at SS and FF | at most 60 and 50 ps | 78.8 and 69.3 ps | 93.4 and 78.4 ps | 53.9 and 43.9 ps | met |
+| `clk` mean at SS and FF | within 5 ps of 366.8 and 230.0 ps | 366.8 and 230.0 ps | 373.3 and 237.2 ps | 367.5 and 230.1 ps | met |
+| power on the workload at TT | below 66.59 mW | 66.59 mW | 66.72 mW | 66.87 mW | missed |
+| setup at SS, hold at FF (func) | slack >= 0 | +11.1, +9.3 ps | +10.1, +7.0 ps | +6.5, +3.9 ps | met |
+| hold at SS (func and shift) | slack >= 0 | +16.8 ps | +8.9 ps | -0.2 ps | missed |
+| detailed routing | reported | 3,191 s, 30 GB | 2,788 s, 29.7 GB | 3,156 s, 29.2 GB | |
+| ECO | reported | 4,651 s, 32 GB, 3 rounds | 5,273 s, 31.8 GB, 3 rounds | 2,125 s, 31.9 GB, 1 repair round (31 nets) | |
+| sign-off | SIGNOFF PASS in both runs | PASS, PASS | PASS, PASS | FAIL, FAIL | missed |
+
+The `clk` figures are the clock report's on the final extraction (mean
+also sign-off's clock arrival). With the register mean back within 0.7 ps
+of release 1.0's at SS and 0.1 ps at FF, a build like `rel12` would keep
+release 1.0's clock interface, which release 1.1 changed. Power by group
+(mW, TT, workload): clock tree 7.26 (1.1: 7.16), registers 9.76 (9.77),
+combinational logic 9.87 (9.81), SRAMs 39.98, leakage 0.83. Static drop:
+VDD 1.81%, VSS 1.66%.
+
+Work on the two targets still missed, beside the build (record *Power
+levers, short SRAM taps and a balance on fresh global routes*, judged at
+the tree and global-route stages on `dev_i`'s placement, none routed):
+
+- **Power.** The leaf buffers of the tree draw 5.09 of release 1.1's 7.16 mW
+  of clock power. Four changes were tried: BUFx6f leaves (`dev_pa`: the
+  clock group's estimate 21% lower, but 75.6 ps of spread at global
+  routing), BUFx6f leaves with the slowest sized back (`dev_pb`: 66.9 ps at
+  the tree stage), BUFx6f leaves in clusters of 16 within 20 um (`dev_pe`:
+  the tree stage as `dev_i`'s and 15% less clock power, but 84.8 ps of
+  spread at global routing after the balance), and power recovery at
+  global routing (`dev_pc`: 0.25% of the estimate, about 0.03 mW of the
+  workload's logic power). None is fit for a build: the small leaf saves
+  enough, but no variant kept the tree balanced on the global routes.
+- **SRAM-input hold buffers.** All of them lie on the store's two east SRAMs,
+  which lead least. A BUFx12f tap only where the lead stays under 35 ps at
+  FF (`dev_ps`, `CTS_SRAM_SHORT_LEAD_PS`) gave 126 after the tree, within
+  150, with the tree-stage mean 1.7 ps later at SS, but the global-route
+  stage's mean came out 10.3 ps later than on `dev_i`'s tree with the same
+  balance (`dev_ps2` against `dev_pd`), so it is off by default.
+- **Balance on fresh routes.** The balance had judged its own incremental
+  routes, which the stage's next session does not keep: `dev_pa` and
+  `dev_ps` read 52.5 ps after the balance and 75.5 ps at the end of the
+  stage. It now judges each pass on a fresh route (`255c91a`), and on
+  `dev_i`'s tree (`dev_pd`) the stage ends at 46.7 and 34.9 ps of spread,
+  with the mean 1.9 and 1.5 ps earlier than `dev_i`'s. The global router's
+  detours on clock nets move with small changes of the netlist, which makes
+  the stage's spread and mean vary by 10 ps and more between variants.
 
 ## Targets and measured results
 
@@ -222,7 +307,7 @@ It runs the model's tests, then `signoff run signoff/kiska_irc.toml --only
 lock,design,bench,coverage,mutants` beside the flow through placement (`make
 place`), and after both the early sign-off run on the placed database and the
 floorplan and scan checks (`flow/check_floorplan.py`, `flow/check_scan.py`).
-The last CI run took 1,223 s. The flow through placement takes about 1,200 s of
+The last CI run took 1,473 s. The flow through placement takes about 1,200 s of
 that (global placement alone about 890 s), and the function sign-off runs
 beside it, so CI can't come down to 20 minutes without leaving out the placed
 database that the early sign-off and the floorplan and scan checks judge.
@@ -241,7 +326,11 @@ add to their summaries the hold buffers counted by the pin that each chain
 ends at (`flow/scripts/hold_buffers.py`), and the clock-tree stage checks
 the re-ordered scan chains. Since commit `2e915fe` (after release 1.1) the
 global-route stage first balances the register tree on a global route in a
-session of its own (`flow/grt_balance.tcl`, `GRT_BALANCE`). `make model` also runs the tests of that count
+session of its own (`flow/grt_balance.tcl`, `GRT_BALANCE`), since `255c91a`
+judging each pass on a fresh route. Since `3f19309` the ECO judges each
+round's result again in each mode at each corner, one view a session
+(`flow/eco_judge.tcl`), buffers the hold endpoints under 3 ps there in its
+next round, and fails if any remain. `make model` also runs the tests of that count
 (`tests/flow`) and of the clock report's SRAM rows (`tests/clock`).
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`. Other
 targets: `make place` (or any stage: synth, floorplan, pdn, scan, gpl, stitch,
