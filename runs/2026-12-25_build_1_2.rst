@@ -227,6 +227,13 @@ so the clock-slew split beside the leaf did not act. 75,857 cells routed.
 What was not run
 ----------------
 
+The ECO stage's failure when hold endpoints remain after its last round, or
+when a view of its own misses setup, has not run: in ``fix12`` the judge
+found one endpoint after round 1 and none after round 2. The hold-buffer
+count (``flow/scripts/hold_buffers.py``) counts buffers named ``hold<N>``,
+so ``fix12``'s ``eco_hold_2_0`` is not in its figures (its ECO line reads 0
+added).
+
 The project's own scripts of ``make signoff`` did not run in the build
 (above). The DRC deck ran on 78 of the die's 390 windows. The ECO's judge
 views are the flow's func and shift views at SS and FF; sign-off also
