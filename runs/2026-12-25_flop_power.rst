@@ -21,7 +21,7 @@ path, and its fix*) writes the power of each instance on the workload at TT
 ================== ======== ============ ==============
 cells              count    leakage (mW) power (mW)
 ================== ======== ============ ==============
-LVT flops, latch  7,787    0.021        9.76
+LVT flops, latch   7,787    0.021        9.76
 LVT other cells    17,609   0.023        10.61
 RVT cells          49,916   0.005        5.73
 SLVT cells         546      0.007        0.79
