@@ -129,6 +129,36 @@ set before [slack_lines]
 if {[setting REPAIR_SETUP]} {
   repair_timing -setup -setup_margin [setting SETUP_MARGIN_PS] -repair_tns 100 -verbose
 }
+# With CTS_FLOPS_RVT set, LVT scan flops with setup to spare at SS become
+# RVT ahead of hold repair, so that their slower launch takes the place of
+# hold buffers (off by default)
+if {[info exists ::env(CTS_FLOPS_RVT)] && $::env(CTS_FLOPS_RVT)} {
+  set to_cell [lindex [get_lib_cells */SDFHx1_ASAP7_75t_R] 0]
+  set swapped 0
+  set candidates 0
+  set eligible {}
+  foreach inst [get_cells -hierarchical *] {
+    if {[get_property $inst ref_name] ne "SDFHx1_ASAP7_75t_L"} continue
+    incr candidates
+    set launch [get_property [$inst find_pin QN] slack_max]
+    set capture 1e9
+    foreach name {D SI} {
+      set s [get_property [$inst find_pin $name] slack_max]
+      if {[string is double -strict $s] && $s < $capture} { set capture $s }
+    }
+    if {![string is double -strict $launch]} { set launch 1e9 }
+    if {$launch > $::env(CTS_FLOPS_LAUNCH_PS) && $capture > $::env(CTS_FLOPS_CAPTURE_PS)} {
+      lappend eligible $inst
+    }
+  }
+  # Swapped after every flop is read, so that timing is updated once
+  foreach inst $eligible {
+    replace_cell $inst $to_cell
+    incr swapped
+  }
+  puts "flops to RVT before hold repair: $swapped of $candidates"
+  puts "after the swap: [join [slack_lines] {; }]"
+}
 set hold_buffers [repair_hold [setting HOLD_MARGIN_PS] [setting SCAN_HOLD_MARGIN_PS] [setting MAX_BUFFER_PERCENT]]
 detailed_placement
 check_placement -verbose
