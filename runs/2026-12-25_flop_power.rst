@@ -140,6 +140,39 @@ session that failed; a stand-in for OpenROAD that fails the ``func_slow``
 judge then gave ``flops: judge func_slow failed``. Release 1.2's commit
 holds the earlier message; the stage fails in the same cases either way.
 
+Before hold repair: run ``dev_fr``
+----------------------------------
+
+The swap after the ECO leaves the hold buffers that slower launches would
+have made needless. Run ``dev_fr`` tried the swap in the tree stage instead,
+after the setup repair and before the hold repair (``CTS_FLOPS_RVT=1``,
+commit ``cad9465``, off by default): a worktree of ``d607006`` on ``dev_i``'s
+placement (the release's own), 4 threads, ``CTS_FLOPS_LAUNCH_PS=50`` and
+``CTS_FLOPS_CAPTURE_PS=25`` on the placement estimate with both corners
+loaded. A first version, which read each flop's slack after the swap of the
+flop before, was stopped after 21 minutes in that loop; the run below reads
+every flop first and swaps once.
+
+====================================== =============== ===============
+tree stage (``reports/cts.txt``)       ``rel12``       ``dev_fr``
+====================================== =============== ===============
+flops swapped to RVT                   0               7,445 of 7,786
+setup WNS at SS (ps)                   +7.8            +1.1
+hold WNS at FF (ps)                    +10.4           +3.3
+hold buffers (scan / SRAM / D / other) 1,313 (125 /    1,023 (38 /
+                                       169 / 353 /     163 / 292 /
+                                       666)            530)
+cells                                  75,615          75,325
+====================================== =============== ===============
+
+The tree stage's hold buffers fall by 290, most at scan inputs and other
+gates, but the SRAM inputs keep 163 (target 150): the flops that launch
+into the store's two east SRAMs, which carry those buffers, have 21.8 to
+21.9 ps of write setup at SS on this estimate (the stage's SRAM sums), too
+little for RVT's longer clock-to-output, so the swap leaves them LVT. The
+stage also ends with less setup and hold slack. ``dev_fr`` was not taken
+past the tree stage.
+
 Not done here: the DRC, LVS, routing and electrical checks and the project's
 own scripts ran on no ``vt_dev`` database; a release build with the stage
 runs them. The flops were swapped after hold repair, so the ECO's hold
