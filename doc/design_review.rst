@@ -357,7 +357,9 @@ R3                           on the final extraction of run ``rel11`` the clock
                              section Clocks). Run ``rel12`` (commit ``b3eed33``,
                              with the balance on the global routes; not signed
                              off, one hold miss at SS) reads 367.5 and 230.1 ps on
-                             its final extraction, within 5 ps of release 1.0's
+                             its final extraction, within 5 ps of release 1.0's, and
+                             run ``rel12c`` (commit ``d607006``; not signed off, slew
+                             over the limit at SS on 84 pins) 366.5 and 229.3 ps
 R4                           the clock report's SRAM rows fail on a slew over the
                              limit, a missing pin, a missing slew or lead and a
                              missing mean (``tests/clock``, run by ``make model``); the

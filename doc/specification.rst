@@ -598,7 +598,11 @@ at FF, against 366.8 and 230.0 ps in release 1.0 (*Kiska-IRC integration
 notes*, section Clocks). The runs' record *Release 1.1: build and sign-off*
 gives the figures, and the targets that it misses.
 
-Commit ``b3eed33`` was built as release 1.2 in the same way (run ``rel12``)
-and failed sign-off on one hold path at SS (-0.2 ps), so it is not a
-release; release 1.1 stands. The runs' record *Build of release 1.2:
-sign-off fails on one hold path, and its fix* gives the figures.
+Two builds of release 1.2 from clean checkouts failed sign-off, so
+release 1.1 stands. Commit ``b3eed33`` (run ``rel12``) missed hold at SS on
+one path by 0.2 ps; commit ``d607006`` (run ``rel12c``), which mends that
+and moves scan flip-flops with setup to spare from LVT to RVT after the
+ECO, missed the slew limit at SS on 84 register-file mux inputs. The runs'
+records *Build of release 1.2: sign-off fails on one hold path, and its
+fix* and *Second build of release 1.2: sign-off fails on slew after the
+flop swap* give the figures and the fixes.

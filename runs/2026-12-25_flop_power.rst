@@ -177,3 +177,17 @@ Not done here: the DRC, LVS, routing and electrical checks and the project's
 own scripts ran on no ``vt_dev`` database; a release build with the stage
 runs them. The flops were swapped after hold repair, so the ECO's hold
 buffers that the slower launches make needless stay in.
+
+Afterwards: the slew limit
+--------------------------
+
+Build ``rel12c`` (commit ``d607006``, record *Second build of release 1.2:
+sign-off fails on slew after the flop swap*) ran this stage and failed
+sign-off's ``electrical`` check: 84 register-file read-mux inputs over the
+320 ps slew limit at SS (349.5 ps at worst), on nets that the swapped
+register-file flops drive. ``vt_dev`` had not run that check. Commit
+``328c4e2`` swaps back each flop whose output net then has a pin over 288
+ps at SS and judges slew and capacitance in each view; on ``rel12c``'s ECO
+database it kept 7,446 flops swapped (66 swapped back on slew), and the
+whole sign-off run of that database (run ``vt2_dev``) passed with the
+workload at 66.52 mW.

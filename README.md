@@ -29,14 +29,16 @@ cells and 8,317 hold buffers after the tree, 83,501 cells after global
 routing). Release 1.1 is built the same way from `962b0e3`.
 
 Commits after `962b0e3` change the flow for the next build and are not
-released. Commit `b3eed33`, with the register-tree balance on the global
-routes (`2e915fe`) and the ECO's clock-slew split beside the leaf
-(`21c7c76`), was built as release 1.2 in the same way (run `rel12`), and
-its sign-off run `whole_rel12` failed: one hold path at SS misses by 0.2 ps
-(section *Release 1.2 build: not signed off* below). It is not a release.
-Main after it holds the fix of that miss (`3f19309`), the balance judged on
-fresh global routes (`255c91a`), and, off by default, three power levers
-and a larger tap for the SRAMs that lead least.
+released. Two builds of release 1.2 from clean clones failed sign-off
+(section *Release 1.2 builds: not signed off* below): `b3eed33` (run
+`rel12`) by 0.2 ps of hold at SS, and `d607006` (run `rel12c`, with the fix
+of that miss and a flop stage that met the power target) on the slew limit
+at SS, 84 pins at up to 349.5 ps against 320. The main line holds the fix of
+the second (`328c4e2`); development run `vt2_dev` gave `SIGNOFF PASS kiska_irc: 29 passed` on
+`rel12c`'s own ECO database with it. It also holds the register-tree
+balance judged on fresh global routes (`255c91a`, on by default), and,
+off by default, three power levers, a larger tap for the SRAMs that lead
+least and the flop swap ahead of hold repair (`CTS_FLOPS_RVT`).
 
 The RTL is frozen at commit `7b839c3` with the three changes listed in the
 specification's RTL freeze section. The outline is a core of 380.592 x
@@ -131,77 +133,87 @@ The records *Clock schedule and hold recovery: development runs*, *Run
 runH: the first build of the 1.1 schedule* and *Clock spread on the routes:
 its causes, and two fixes* in `runs/` give the runs.
 
-## Release 1.2 build: not signed off
+## Release 1.2 builds: not signed off
 
-Run `rel12` built commit `b3eed33` from a clean clone with an empty
+**Run `rel12`** built commit `b3eed33` from a clean clone with an empty
 `build/`, with 8 threads, as release 1.1 was built. It differs from release
 1.1 in the register-tree balance on the global routes and in the ECO's
-clock-slew split (which found nothing to split). Up to detailed routing it
-equals development run `dev_i`. Its sign-off run `whole_rel12` ended
-`SIGNOFF FAIL kiska_irc (not signed off): 27 passed; failed: slack`, and the
-release run `release_1_2` ended `SIGNOFF FAIL kiska_irc (not signed off): 28 passed; failed: slack`. The one miss is a hold path at SS, in
-func and shift: from the port `scan_in[9]` to the scan input of
-`u_solver/u_register_file/g_entry[13].value[23]_reg`, by 0.2 ps. The ECO
-had judged hold with both corners loaded, where the port budgets count from
-another reference register (`u_solver/u_shrink/word[356]_reg`, against
-`single_real[11]_reg` with SS alone) and the path read 0.0 ps; the flow's
-own final timing, one view a session, read -0.2 ps and did not stop the
-build. The record *Build of release 1.2: sign-off fails on one hold path,
-and its fix* in `runs/` gives the build's figures.
+clock-slew split (which found nothing to split). Its sign-off run
+`whole_rel12` ended `SIGNOFF FAIL kiska_irc (not signed off): 27 passed;
+failed: slack`, and its release run `release_1_2` the same with 28 passed.
+The one miss is a hold path at SS, from the port `scan_in[9]` to a scan
+input of the register file, by 0.2 ps: the ECO had judged hold with both
+corners loaded, where the port budgets count from another reference
+register. The fix (`3f19309`, `ba052b5` on the release branch) judges each
+ECO round's result again in each mode at each corner, one view a session,
+buffers each hold endpoint under 3 ps there in the next round, and fails if
+any remain. Record: *Build of release 1.2: sign-off fails on one hold path,
+and its fix*.
 
-The fix (`3f19309`) judges each ECO round's result again in each mode at
-each corner, one view a session as sign-off does, buffers each hold
-endpoint found under 3 ps there in the next round, and fails the stage if
-any remain. Run `fix12` applied it to `rel12`'s own routed database (a
-worktree of `b3eed33` with `3f19309` on top, holding `rel12`'s stages up to
-detailed routing): its ECO's judge found that one endpoint (-0.2 ps at SS),
-its second round buffered it and routed 2 nets again, and its sign-off run
-`whole_fix12` ended `SIGNOFF PASS kiska_irc: 29 passed`, with hold at +14.8
-ps at SS and +6.7 ps at FF. It is a development run and no release: a
-build of a commit with the fix, from a clean clone, is the next release.
+**Run `rel12c`** built commit `d607006` (branch `release-1.2`: `ba052b5`
+and a flop stage after the ECO) the same way, from 17:55 to 21:11 UTC with
+no change of commit. Up to routing it equals `rel12` line for line, and its
+ECO found and buffered the one endpoint (`eco_hold_2_0`). The flop stage
+swapped 7,512 of the 7,786 LVT scan flops to RVT of the same footprint
+where setup allowed (record *Power recovery on the scan flops: LVT to RVT
+after the ECO*). Its sign-off run `whole_rel12c` ended `SIGNOFF FAIL
+kiska_irc (not signed off): 27 passed; failed: electrical`, and the release
+run `release_1_2` `SIGNOFF FAIL kiska_irc (not signed off): 28 passed;
+failed: electrical`. 84 register-file read-mux inputs are over the 320 ps
+slew limit at SS, in func and shift (349.5 ps at worst), on nets of
+register-file flops that RVT drives more slowly; the stage had judged setup
+and hold only. Every other check and every own script passed. The fix
+(`328c4e2` on the main line, `880bf88` on a branch) swaps back each flop
+whose output net then has a pin over 288 ps at SS, and fails the stage on
+any slew or capacitance miss; on `rel12c`'s own ECO database (run
+`vt2_dev`) it swapped 7,446 flops, and its sign-off run ended `SIGNOFF PASS
+kiska_irc: 29 passed` with the workload at 66.52 mW; it is a development
+run, not a release. Record: *Second build
+of release 1.2: sign-off fails on slew after the flop swap*.
 
-| figure | target | release 1.0 | release 1.1 | build `rel12` | |
-|---|---|---|---|---|---|
-| hold buffers at SRAM inputs, after the tree | at most 150 | 703 (`r10`) | 169 | 169 | missed |
-| hold buffers, all stages | at most 3,000 | 9,097 | 1,578 | 1,374 | met |
-| cells, routed | at most 78,000 | 83,517 | 76,068 | 75,857 | met |
-| `clk` spread at SS and FF | at most 60 and 50 ps | 78.8 and 69.3 ps | 93.4 and 78.4 ps | 53.9 and 43.9 ps | met |
-| `clk` mean at SS and FF | within 5 ps of 366.8 and 230.0 ps | 366.8 and 230.0 ps | 373.3 and 237.2 ps | 367.5 and 230.1 ps | met |
-| power on the workload at TT | below 66.59 mW | 66.59 mW | 66.72 mW | 66.87 mW | missed |
-| setup at SS, hold at FF (func) | slack >= 0 | +11.1, +9.3 ps | +10.1, +7.0 ps | +6.5, +3.9 ps | met |
-| hold at SS (func and shift) | slack >= 0 | +16.8 ps | +8.9 ps | -0.2 ps | missed |
-| detailed routing | reported | 3,191 s, 30 GB | 2,788 s, 29.7 GB | 3,156 s, 29.2 GB | |
-| ECO | reported | 4,651 s, 32 GB, 3 rounds | 5,273 s, 31.8 GB, 3 rounds | 2,125 s, 31.9 GB, 1 repair round (31 nets) | |
-| sign-off | SIGNOFF PASS in both runs | PASS, PASS | PASS, PASS | FAIL, FAIL | missed |
+| figure | target | release 1.0 | release 1.1 | build `rel12` | build `rel12c` | |
+|---|---|---|---|---|---|---|
+| hold buffers at SRAM inputs, after the tree | at most 150 | 703 (`r10`) | 169 | 169 | 169 | missed |
+| hold buffers, all stages | at most 3,000 | 9,097 | 1,578 | 1,374 | 1,375 | met |
+| cells, routed | at most 78,000 | 83,517 | 76,068 | 75,857 | 75,858 | met |
+| `clk` spread at SS and FF | at most 60 and 50 ps | 78.8 and 69.3 ps | 93.4 and 78.4 ps | 53.9 and 43.9 ps | 53.9 and 43.1 ps | met |
+| `clk` mean at SS and FF | within 5 ps of 366.8 and 230.0 ps | 366.8 and 230.0 ps | 373.3 and 237.2 ps | 367.5 and 230.1 ps | 366.5 and 229.3 ps | met |
+| power on the workload at TT | below 66.59 mW | 66.59 mW | 66.72 mW | 66.87 mW | 66.52 mW | met in `rel12c` |
+| setup at SS, hold at FF (func) | slack >= 0 | +11.1, +9.3 ps | +10.1, +7.0 ps | +6.5, +3.9 ps | +5.8, +12.6 ps | met |
+| hold at SS (func and shift) | slack >= 0 | +16.8 ps | +8.9 ps | -0.2 ps | +31.1 ps | met in `rel12c` |
+| slew at SS | at most 320 ps | met | met | met | 84 pins over, 349.5 ps | missed in `rel12c` |
+| detailed routing | reported | 3,191 s, 30 GB | 2,788 s, 29.7 GB | 3,156 s, 29.2 GB | 2,923 s, 28.8 GB | |
+| ECO | reported | 4,651 s, 32 GB, 3 rounds | 5,273 s, 31.8 GB, 3 rounds | 2,125 s, 31.9 GB, 1 repair round (31 nets) | 3,663 s, 31.8 GB, 2 repair rounds (31 and 2 nets) | |
+| sign-off | SIGNOFF PASS in both runs | PASS, PASS | PASS, PASS | FAIL, FAIL | FAIL, FAIL | missed |
 
 The `clk` figures are the clock report's on the final extraction (mean
-also sign-off's clock arrival). With the register mean back within 0.7 ps
-of release 1.0's at SS and 0.1 ps at FF, a build like `rel12` would keep
-release 1.0's clock interface, which release 1.1 changed. Power by group
-(mW, TT, workload): clock tree 7.26 (1.1: 7.16), registers 9.76 (9.77),
-combinational logic 9.87 (9.81), SRAMs 39.98, leakage 0.83. Static drop:
-VDD 1.81%, VSS 1.66%.
+also sign-off's clock arrival). The hold-buffer count takes buffers by the
+name that `repair_timing` gives them; `rel12c`'s 1,375 adds the ECO's one
+endpoint buffer. Power by group in `rel12c` (mW, TT, workload): clock tree
+7.21 (1.1: 7.16), registers 9.46 (9.77), combinational logic 9.87 (9.81),
+SRAMs 39.98, leakage 0.81 (0.83). Static drop: VDD 1.80%, VSS 1.65%. With
+the register mean within 0.7 ps of release 1.0's, a build like `rel12c`
+keeps release 1.0's clock interface, which release 1.1 changed.
 
-Work on the two targets still missed, beside the build (record *Power
-levers, short SRAM taps and a balance on fresh global routes*, judged at
-the tree and global-route stages on `dev_i`'s placement, none routed):
+Work on the targets beside the builds (records *Power levers, short SRAM
+taps and a balance on fresh global routes* and *Power recovery on the scan
+flops: LVT to RVT after the ECO*):
 
-- **Power.** The leaf buffers of the tree draw 5.09 of release 1.1's 7.16 mW
-  of clock power. Four changes were tried: BUFx6f leaves (`dev_pa`: the
-  clock group's estimate 21% lower, but 75.6 ps of spread at global
-  routing), BUFx6f leaves with the slowest sized back (`dev_pb`: 66.9 ps at
-  the tree stage), BUFx6f leaves in clusters of 16 within 20 um (`dev_pe`:
-  the tree stage as `dev_i`'s and 15% less clock power, but 84.8 ps of
-  spread at global routing after the balance), and power recovery at
-  global routing (`dev_pc`: 0.25% of the estimate, about 0.03 mW of the
-  workload's logic power). None is fit for a build: the small leaf saves
-  enough, but no variant kept the tree balanced on the global routes.
-- **SRAM-input hold buffers.** All of them lie on the store's two east SRAMs,
-  which lead least. A BUFx12f tap only where the lead stays under 35 ps at
-  FF (`dev_ps`, `CTS_SRAM_SHORT_LEAD_PS`) gave 126 after the tree, within
-  150, with the tree-stage mean 1.7 ps later at SS, but the global-route
-  stage's mean came out 10.3 ps later than on `dev_i`'s tree with the same
-  balance (`dev_ps2` against `dev_pd`), so it is off by default.
+- **Power.** Four changes to the clock tree were tried (BUFx6f leaves in
+  `dev_pa`, `dev_pb` and `dev_pe`; power recovery at global routing in
+  `dev_pc`); each cost the tree's balance on the global routes or saved
+  about 0.03 mW. The scan flops are the block's largest logic group (9.76
+  mW), and RVT flops of the same footprint draw less on each clock edge:
+  the flop stage after the ECO takes the workload from 66.87 to 66.52 mW
+  (run `vt_dev`, then build `rel12c`), below the target.
+- **SRAM-input hold buffers** (169 after the tree, target 150). All of them
+  lie on the store's two east SRAMs, which lead least. A BUFx12f tap only
+  where the lead stays under 35 ps at FF (`dev_ps`, `CTS_SRAM_SHORT_LEAD_PS`)
+  gave 126, but the global-route stage's mean came out 10.3 ps later
+  (`dev_ps2` against `dev_pd`), so it is off by default. RVT flops ahead of
+  hold repair (`dev_fr`, `CTS_FLOPS_RVT`) cut the tree stage's hold buffers
+  from 1,313 to 1,023 but left 163 at SRAM inputs: the flops that launch
+  into those two SRAMs have about 22 ps of write setup at SS and stay LVT.
 - **Balance on fresh routes.** The balance had judged its own incremental
   routes, which the stage's next session does not keep: `dev_pa` and
   `dev_ps` read 52.5 ps after the balance and 75.5 ps at the end of the
@@ -330,11 +342,15 @@ session of its own (`flow/grt_balance.tcl`, `GRT_BALANCE`), since `255c91a`
 judging each pass on a fresh route. Since `3f19309` the ECO judges each
 round's result again in each mode at each corner, one view a session
 (`flow/eco_judge.tcl`), buffers the hold endpoints under 3 ps there in its
-next round, and fails if any remain. `make model` also runs the tests of that count
+next round, and fails if any remain. Since `01d1643` a stage `flops`
+after the ECO swaps the LVT scan flops with setup to spare to RVT of the
+same footprint, one view a session (`flow/flops.tcl`, `FLOPS_ENABLE`), and
+since `328c4e2` swaps back each whose output net then has a pin over 288 ps
+of slew at SS and fails on any slew or capacitance miss. `make model` also runs the tests of that count
 (`tests/flow`) and of the clock report's SRAM rows (`tests/clock`).
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`. Other
 targets: `make place` (or any stage: synth, floorplan, pdn, scan, gpl, stitch,
-place, cts, grt, route, eco, final, gds, timing, handoff), `make images` for
+place, cts, grt, route, eco, flops, final, gds, timing, handoff), `make images` for
 the layout and congestion pictures, and `make cases` to rebuild the model's
 data sets. The flow runs with 8 threads. `build/` may be a link to a cache
 folder; every result is rebuilt from the committed files. Another build
