@@ -59,7 +59,7 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 
 # Timing ECO on the routed database
 $(BUILD)/eco.hash: $(BUILD)/route.odb FORCE
-	$(call stamp,$< $(BUILD)/route.spef $(FLOW)/common.tcl $(FLOW)/report.tcl $(FLOW)/eco.tcl $(FLOW)/eco_clock.tcl $(FLOW)/eco_rounds.sh $(FUNC_SDC),$(COMMON) PLACE_INPUT_BUFFER_SKIP PLACE_PORT_BUFFER_DISTANCE_REPAIRED GRT_SIGNAL_LAYERS GRT_CLOCK_LAYERS GRT_ADJUSTMENT DRT_END_ITERATION FINAL_RCX_RULES $(filter ECO_%,$(.VARIABLES)))
+	$(call stamp,$< $(BUILD)/route.spef $(FLOW)/common.tcl $(FLOW)/report.tcl $(FLOW)/eco.tcl $(FLOW)/eco_clock.tcl $(FLOW)/eco_rounds.sh $(FLOW)/eco_judge.tcl $(FLOW)/single_corner.tcl $(FUNC_SDC) $(SHIFT_SDC),$(COMMON) PLACE_INPUT_BUFFER_SKIP PLACE_PORT_BUFFER_DISTANCE_REPAIRED GRT_SIGNAL_LAYERS GRT_CLOCK_LAYERS GRT_ADJUSTMENT DRT_END_ITERATION FINAL_RCX_RULES FINAL_MODES FINAL_CORNERS $(filter ECO_%,$(.VARIABLES)))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	$(call run,eco,bash $(FLOW)/eco_rounds.sh $(OPENROAD))

@@ -68,6 +68,30 @@ dict for {net pins} $clock_misses {
 }
 puts "eco: $clock_pins_over clock pins on [dict size $clock_misses] nets over [setting CLOCK_SLEW_PS] ps of slew"
 
+# Hold endpoints that the judge of the round before found under its margin in
+# views of their own, one mode and one corner a session (eco_judge.tcl); each
+# gets a buffer of its own in this round
+set endpoint_pins {}
+if {[info exists ::env(ECO_ENDPOINTS)] && $::env(ECO_ENDPOINTS) ne ""} {
+  set channel [open $::env(ECO_ENDPOINTS)]
+  set names {}
+  foreach line [split [read $channel] \n] {
+    if {[string trim $line] eq ""} continue
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)$} [string trim $line] -> name slack]} {
+      stage_fail "eco: unreadable line in $::env(ECO_ENDPOINTS): $line"
+    }
+    if {$name in $names} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      stage_fail "eco: no pin $name, listed in $::env(ECO_ENDPOINTS)"
+    }
+    lappend names $name
+    lappend endpoint_pins $pin
+  }
+  close $channel
+}
+puts "eco: [llength $endpoint_pins] hold endpoints from the views of their own"
+
 # Masters by their shapes on routing and cut layers. The R, L and SL
 # variants of a cell differ only in their implant layers, so a threshold swap
 # leaves every wire legal and its nets need no routing.
@@ -125,7 +149,7 @@ proc net_signatures {classes} {
 }
 
 set changed {}
-set missed [expr {$setup < 0 || $hold < 0 || $electrical || $clock_pins_over > 0}]
+set missed [expr {$setup < 0 || $hold < 0 || $electrical || $clock_pins_over > 0 || [llength $endpoint_pins] > 0}]
 if {![setting ENABLE]} {
   puts "eco: off (ECO_ENABLE = 0), the routed database is passed on unchanged"
   set outcome "eco round $round: off"
@@ -160,6 +184,15 @@ if {![setting ENABLE]} {
       -max_buffer_percent [setting MAX_BUFFER_PERCENT] -verbose
   }
   repair_hold [setting HOLD_MARGIN_PS] [setting SCAN_HOLD_MARGIN_PS] [setting MAX_BUFFER_PERCENT]
+  set count 0
+  foreach pin $endpoint_pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    insert_buffer -buffer_cell [setting ENDPOINT_BUFFER] -load_pins [list $pin] \
+      -location [list [um $x] [um $y]] \
+      -buffer_name [format "eco_hold_%d_%d" $round $count] -net_name [format "eco_hold_net_%d_%d" $round $count]
+    puts "eco: [get_full_name $pin] buffered by eco_hold_${round}_$count"
+    incr count
+  }
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
@@ -250,6 +283,7 @@ set lines [concat \
   [lmap line [slack_lines] {string cat "$after: " $line}] \
   [cell_lines] \
   [list "clock pins over [setting CLOCK_SLEW_PS] ps of slew at SS: $clock_pins_over" \
+    "hold endpoints from the views of their own: [llength $endpoint_pins]" \
     "nets routed again: [llength $changed]" \
     [format "slew within %.1f%%, capacitance within %.1f%% of their limits" \
       [expr {100 * [sta::max_slew_check_slack_limit]}] [expr {100 * [sta::max_capacitance_check_slack_limit]}]] \

@@ -84,6 +84,10 @@ ECO_HOLD_MARGIN_PS := 10
 # the common 10 ps would buffer again the links that extraction moved by a
 # few ps.
 ECO_SCAN_HOLD_MARGIN_PS := 5
+# Hold endpoints under this margin in a view of their own (one mode, one
+# corner a session, as sign-off times them) get a buffer of their own
+ECO_ENDPOINT_HOLD_MARGIN_PS := 3
+ECO_ENDPOINT_BUFFER := BUFx2_ASAP7_75t_R
 ECO_MAX_BUFFER_PERCENT := 5
 # Repair rounds, each judged on the extraction of the round before; in run
 # runF one round read +11.1 ps on its estimates and -3.0 ps once extracted

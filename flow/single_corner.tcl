@@ -12,21 +12,28 @@ foreach command {read_lef read_liberty define_corners} {
   rename loaded_$command $command
 }
 
-proc load_corner {corner} {
+# The final database and its corner's SPEF, or the database and SPEF named
+proc load_corner {corner {odb ""} {spef ""}} {
   global build
   define_corners $corner
   set libs [dict get {slow SLOW_LIBS fast FAST_LIBS} $corner]
   foreach lib [concat $::env($libs) $::env(MACRO_LIBS)] {
     read_liberty -corner $corner $lib
   }
-  read_db $build/final.odb
-  read_spef -corner $corner $build/final_$corner.spef
+  if {$odb eq ""} {
+    set odb $build/final.odb
+  }
+  if {$spef eq ""} {
+    set spef $build/final_$corner.spef
+  }
+  set ::corner_spef $spef
+  read_db $odb
+  read_spef -corner $corner $spef
 }
 
 # The SDC's set_load is timed wrongly until the parasitics are read again
 proc read_constraints_with_parasitics {sdc corner} {
-  global build
   set ::clock_tree_built 1
   read_constraints $sdc
-  read_spef -corner $corner $build/final_$corner.spef
+  read_spef -corner $corner $::corner_spef
 }
