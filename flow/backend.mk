@@ -4,18 +4,19 @@ include $(FLOW)/settings_backend.mk
 HANDOFF ?= $(ROOT)/build/handoff
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 export HANDOFF
-export $(filter CTS_% GRT_% DRT_% ECO_% FINAL_%,$(.VARIABLES))
+export $(filter CTS_% GRT_% DRT_% ECO_% FLOPS_% FINAL_%,$(.VARIABLES))
 
 TIMING_VIEWS := $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(mode)_$(corner)))
 HANDOFF_FILES := $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(FINAL_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) \
   $(HANDOFF)/$(DESIGN).v $(foreach corner,$(FINAL_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef) \
   $(foreach corner,$(FINAL_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).sdc) $(HANDOFF)/$(DESIGN).gds
 
-.PHONY: cts grt route eco final gds timing handoff handoff_check images
+.PHONY: cts grt route eco flops final gds timing handoff handoff_check images
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+flops: $(BUILD)/flops.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 timing: $(foreach view,$(TIMING_VIEWS),$(BUILD)/reports/timing_$(view).txt)
@@ -65,8 +66,15 @@ $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	$(call run,eco,bash $(FLOW)/eco_rounds.sh $(OPENROAD))
 	$(call hold_buffers,eco,$(BUILD)/route.odb)
 
+# Power recovery on the scan flops, on the repaired database
+$(BUILD)/flops.hash: $(BUILD)/eco.odb FORCE
+	$(call stamp,$< $(FLOW)/single_corner.tcl $(FLOW)/common.tcl $(FLOW)/report.tcl $(FLOW)/flops.tcl $(FLOW)/flops.sh $(FUNC_SDC) $(SHIFT_SDC),$(COMMON) FINAL_RCX_RULES FINAL_MODES FINAL_CORNERS $(filter FLOPS_%,$(.VARIABLES)))
+
+$(BUILD)/flops.odb: $(BUILD)/flops.hash
+	$(call run,flops,bash $(FLOW)/flops.sh $(OPENROAD))
+
 # Fill, netlist, DEF and parasitics
-$(BUILD)/final.hash: $(BUILD)/eco.odb FORCE
+$(BUILD)/final.hash: $(BUILD)/flops.odb FORCE
 	$(call stamp,$< $(FLOW)/common.tcl $(FLOW)/final.tcl $(FUNC_SDC),$(COMMON) FINAL_FILL_CELLS FINAL_RCX_RULES FINAL_CORNERS)
 
 $(BUILD)/final.odb: $(BUILD)/final.hash

@@ -1,7 +1,7 @@
 # Fill, final database, DEF, netlist and parasitics of kiska_irc
 source $::env(FLOW_DIR)/common.tcl
 
-read_db $build/eco.odb
+read_db $build/flops.odb
 set block [ord::get_db_block]
 set reports $build/reports
 

@@ -103,6 +103,21 @@ ECO_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
 ECO_SLEW_MARGIN := 10
 ECO_CAP_MARGIN := 10
 
+# Power recovery on the repaired database: LVT scan flops with setup to
+# spare become RVT of the same footprint (flops.tcl). The scan flops draw
+# 9.76 mW of 66.87 at TT on the workload in run rel12; RVT's clock-to-output
+# at SS is 18 to 23 ps longer. A flop is swapped where its launch paths keep
+# FLOPS_LAUNCH_PS and its capture paths FLOPS_CAPTURE_PS at SS, and its
+# D and SI pins FLOPS_HOLD_PS of hold in every view; a swapped flop whose
+# paths then read under FLOPS_FLOOR_PS at SS is swapped back.
+FLOPS_ENABLE := 1
+FLOPS_FROM := SDFHx1_ASAP7_75t_L
+FLOPS_TO := SDFHx1_ASAP7_75t_R
+FLOPS_LAUNCH_PS := 40
+FLOPS_CAPTURE_PS := 20
+FLOPS_HOLD_PS := 5
+FLOPS_FLOOR_PS := 10
+
 # Fill, extraction and views
 FINAL_FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 FINAL_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
