@@ -142,9 +142,6 @@ switch $step {
       $::env(VIEW) $count [sta::worst_slack -max] [sta::worst_slack -min]]
   }
   swap {
-    if {![same_footprint $from $to]} {
-      stage_fail "$from and $to differ in outline or pin shapes"
-    }
     set launch_ps $::env(FLOPS_LAUNCH_PS)
     set capture_ps $::env(FLOPS_CAPTURE_PS)
     set hold_ps $::env(FLOPS_HOLD_PS)
@@ -183,6 +180,9 @@ switch $step {
 
     load_corner slow $build/eco.odb $spef
     read_constraints_with_parasitics [view_sdc func] slow
+    if {![same_footprint $from $to]} {
+      stage_fail "$from and $to differ in outline or pin shapes"
+    }
     set setup_before [sta::worst_slack -max]
     set flops [flop_insts $from]
     if {[dict size $flops] != [dict size $measured]} {
