@@ -25,17 +25,20 @@ done
 # Runs one step in every view, JOBS at a time; fails if any session fails
 each_view() {
   local step=$1; shift
-  local pids=() view
+  local pids=() names=() view
   for view in "${views[@]}"; do
     FLOPS_STEP=$step VIEW=$view "$@" "$FLOW_DIR/flops.tcl" > "$reports/flops_${step}_$view.log" 2>&1 &
     pids+=($!)
+    names+=("$view")
     if (( ${#pids[@]} >= jobs )); then
-      wait "${pids[0]}" || { echo "flops: $step $view failed, see $reports/flops_${step}_*.log" >&2; exit 1; }
+      wait "${pids[0]}" || { echo "flops: $step ${names[0]} failed, see $reports/flops_${step}_${names[0]}.log" >&2; exit 1; }
       pids=("${pids[@]:1}")
+      names=("${names[@]:1}")
     fi
   done
-  for pid in "${pids[@]}"; do
-    wait "$pid" || { echo "flops: a $step session failed, see $reports/flops_${step}_*.log" >&2; exit 1; }
+  local k
+  for k in "${!pids[@]}"; do
+    wait "${pids[$k]}" || { echo "flops: $step ${names[$k]} failed, see $reports/flops_${step}_${names[$k]}.log" >&2; exit 1; }
   done
   for view in "${views[@]}"; do
     grep -h "^flops $step $view: " "$reports/flops_${step}_$view.log" \
