@@ -10,9 +10,11 @@
 #                    FLOPS_LAUNCH_PS at launch, FLOPS_CAPTURE_PS at capture
 #                    and FLOPS_HOLD_PS of hold in every view; time again and
 #                    swap back each swapped flop whose paths fall under
-#                    FLOPS_FLOOR_PS; write flops.odb
+#                    FLOPS_FLOOR_PS, then each whose output net has a pin
+#                    over FLOPS_MAX_SLEW_PS; write flops.odb
 #   judge VIEW=M_C   flops.odb in one mode at one corner: the stage fails on
-#                    a setup or hold miss
+#                    a setup or hold miss, or a pin over its slew or
+#                    capacitance limit
 #
 # RVT's clock-to-output at SS is about 18 to 23 ps slower than LVT's at the
 # loads these flops drive, and its clock pin has 4% less capacitance
@@ -222,6 +224,38 @@ switch $step {
     if {$pass > 5} {
       stage_fail "flops still fall under $floor_ps ps after 5 passes"
     }
+    # Swap back each swapped flop whose output net now has a pin over
+    # FLOPS_MAX_SLEW_PS at SS: RVT drives its net more slowly, and the
+    # register file's read-mux inputs sat within 10.4% of the 320 ps limit
+    # after the ECO of run rel12c, whose flops then broke it on 84 pins
+    set slew_ps $::env(FLOPS_MAX_SLEW_PS)
+    set slew_back 0
+    for {set pass 1} {$pass <= 5} {incr pass} {
+      set back {}
+      set kept {}
+      foreach name $swapped {
+        set inst [dict get $flops $name]
+        set out [flop_pins $inst QN]
+        set worst 0
+        foreach pin [get_pins -of_objects [get_nets -of_objects $out]] {
+          set slew [get_property $pin slew_max]
+          if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+        }
+        if {$worst > $slew_ps} {
+          replace_cell $inst $from_cell
+          lappend back $name
+        } else {
+          lappend kept $name
+        }
+      }
+      set swapped $kept
+      incr slew_back [llength $back]
+      puts "flops slew pass $pass: [llength $back] swapped back"
+      if {[llength $back] == 0} break
+    }
+    if {$pass > 5} {
+      stage_fail "flops still drive pins over $slew_ps ps after 5 passes"
+    }
     set setup_after [sta::worst_slack -max]
     set channel [open $reports/flops_swapped.txt w]
     foreach name $swapped {
@@ -230,8 +264,10 @@ switch $step {
     close $channel
     write_db $build/flops.odb
     write_summary $reports/flops.txt [list \
-      [format "flops swap: %d of %d %s to %s (%d ruled out by the measures, %d swapped back)" \
-        [llength $swapped] [dict size $flops] $from $to [dict size $excluded] $reverted] \
+      [format "flops swap: %d of %d %s to %s (%d ruled out by the measures, %d swapped back on setup, %d on slew)" \
+        [llength $swapped] [dict size $flops] $from $to [dict size $excluded] $reverted $slew_back] \
+      [format "flops swap: slew within %.1f%%, capacitance within %.1f%% of their limits at SS" \
+        [expr {100 * [sta::max_slew_check_slack_limit]}] [expr {100 * [sta::max_capacitance_check_slack_limit]}]] \
       [format "flops swap: func SS setup WNS %.1f ps before, %.1f ps after" $setup_before $setup_after]]
   }
   judge {
@@ -240,9 +276,13 @@ switch $step {
     read_constraints_with_parasitics [view_sdc $mode] $corner
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
-    puts [format "flops judge %s: setup WNS %.1f ps, hold WNS %.1f ps" $::env(VIEW) $setup $hold]
-    if {$setup < 0 || $hold < 0} {
-      stage_fail [format "flops judge %s: setup %.1f ps, hold %.1f ps" $::env(VIEW) $setup $hold]
+    set slew_share [sta::max_slew_check_slack_limit]
+    set cap_share [sta::max_capacitance_check_slack_limit]
+    puts [format "flops judge %s: setup WNS %.1f ps, hold WNS %.1f ps, slew within %.1f%%, capacitance within %.1f%% of their limits" \
+      $::env(VIEW) $setup $hold [expr {100 * $slew_share}] [expr {100 * $cap_share}]]
+    if {$setup < 0 || $hold < 0 || $slew_share < 0 || $cap_share < 0} {
+      stage_fail [format "flops judge %s: setup %.1f ps, hold %.1f ps, slew share %.3f, capacitance share %.3f" \
+        $::env(VIEW) $setup $hold $slew_share $cap_share]
     }
   }
   default {

@@ -117,6 +117,11 @@ FLOPS_LAUNCH_PS := 40
 FLOPS_CAPTURE_PS := 20
 FLOPS_HOLD_PS := 5
 FLOPS_FLOOR_PS := 10
+# A swapped flop whose output net then has a pin over this slew at SS is
+# swapped back: 320 ps (the SS limit that sign-off reads) less the ECO's
+# 10% margin. Without it, run rel12c's flops broke the limit on 84 pins of
+# the register file's read muxes (349.5 ps at worst).
+FLOPS_MAX_SLEW_PS := 288
 
 # Fill, extraction and views
 FINAL_FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
