@@ -13,11 +13,12 @@ ODB_MAGIC = b"EHTABDAN"
 
 # repair_timing -hold names each buffer it adds hold<N>, after the path of the
 # module it lands in (u_store/hold10656), at the clock-tree stage, at global
-# routing and in the ECO rounds alike. The name is what marks a hold buffer,
-# since a later repair may resize its cell. The ECO's insert_buffer cells are
-# named eco_clock_buffer_<round>_<N> and split clock leaves, so they are not
-# counted.
-HOLD_NAME = re.compile(r"(^|/)hold\d+$")
+# routing and in the ECO rounds alike. The ECO's endpoint step names the
+# buffer that it puts ahead of a hold endpoint eco_hold_<round>_<N>. The name
+# is what marks a hold buffer, since a later repair may resize its cell. The
+# ECO's other insert_buffer cells are named eco_clock_buffer_<round>_<N> and
+# split clock leaves, so they are not counted.
+HOLD_NAME = re.compile(r"(^|/)(hold\d+|eco_hold_\d+_\d+)$")
 
 # The ASAP7 flops are DFF* and SDF*. Latches (DLL*, DHL*) and the AND4, AND5,
 # OR4 and OR5 gates also have a pin named D, so the cell name decides.

@@ -96,6 +96,8 @@ def build(variant):
         design.chain(fork, ["hold14"], [(cell("DFFHQNx1_ASAP7_75t_R", "flop_h"), "D")])
         design.chain(fork, ["hold15"], [(cell("SDFHx1_ASAP7_75t_R", "scan_h"), "SI")])
         design.chain(design.launch(), ["hold16", "place2"], [(cell("DFFHQNx1_ASAP7_75t_R", "flop_i"), "D")])
+        # A buffer of the ECO's endpoint step, named by the ECO
+        design.chain(design.launch(), ["eco_hold_2_0"], [(cell("SDFHx1_ASAP7_75t_R", "scan_k"), "SI")])
 
     if variant == "dangling":
         design.chain(design.launch(), ["hold17"], [])

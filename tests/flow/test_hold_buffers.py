@@ -10,8 +10,8 @@ ROOT = Path(__file__).resolve().parents[2]
 SCRIPT = ROOT / "flow" / "scripts" / "hold_buffers.py"
 BUILDER = Path(__file__).with_name("make_hold_cases.py")
 
-COUNTS = "hold buffers at cts: 17 in 11 chains (scan input 6 (4 with other loads), sram input 4, register d 4, other 3)"
-ADDED = "hold buffers added at cts: 5 in 3 chains (scan input 3 (3 with other loads), sram input 0, register d 2, other 0)"
+COUNTS = "hold buffers at cts: 18 in 12 chains (scan input 7 (4 with other loads), sram input 4, register d 4, other 3)"
+ADDED = "hold buffers added at cts: 6 in 4 chains (scan input 4 (3 with other loads), sram input 0, register d 2, other 0)"
 
 
 def platform_dir():
