@@ -162,3 +162,9 @@ What was not run
 No build of a commit with the fix has run from a clean clone; it is the
 next release build. The SRAM sums of ``flow/probes/sram_sums.tcl`` were not
 run on ``rel12c``.
+
+The stages' hold-buffer count left out the ECO's endpoint buffer, which it
+did not take by name. Commit ``0117f20`` counts it; on ``rel12c``'s
+``eco.odb`` it then reads ``hold buffers at eco: 1375 in 862 chains (scan
+input 165 (0 with other loads), sram input 176, register d 353, other
+681)``.

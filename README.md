@@ -187,9 +187,10 @@ of release 1.2: sign-off fails on slew after the flop swap*.
 | sign-off | SIGNOFF PASS in both runs | PASS, PASS | PASS, PASS | FAIL, FAIL | FAIL, FAIL | missed |
 
 The `clk` figures are the clock report's on the final extraction (mean
-also sign-off's clock arrival). The hold-buffer count takes buffers by the
-name that `repair_timing` gives them; `rel12c`'s 1,375 adds the ECO's one
-endpoint buffer. Power by group in `rel12c` (mW, TT, workload): clock tree
+also sign-off's clock arrival). In `rel12c` the stages' count took
+buffers by the name that `repair_timing` gives them (1,374) and left out
+the ECO's one endpoint buffer; since `0117f20` it counts that too, and
+reads 1,375 on `rel12c`'s ECO database (the ECO's buffer at a scan input). Power by group in `rel12c` (mW, TT, workload): clock tree
 7.21 (1.1: 7.16), registers 9.46 (9.77), combinational logic 9.87 (9.81),
 SRAMs 39.98, leakage 0.81 (0.83). Static drop: VDD 1.80%, VSS 1.65%. With
 the register mean within 0.7 ps of release 1.0's, a build like `rel12c`
