@@ -59,8 +59,6 @@ module kiska_ahb_regs #(
 
   logic        ahb_reset;
   logic        core_reset_hclk;
-  logic        core_reset_before;
-  logic        core_reset_end;
   logic        ahb_side_reset;
   logic        core_side_reset;
 
@@ -191,19 +189,14 @@ module kiska_ahb_regs #(
   assign core_side_reset = rst || ahb_reset_core;
 
   // Configuration send, held back while the handshake is busy or the core is
-  // in reset. A core reset clears the configuration in the core, so CONFIG_PENDING
-  // is high through it, and its end requests a new send.
-  always_ff @(posedge hclk) begin
-    core_reset_before <= core_reset_hclk;
-  end
-
-  assign core_reset_end = core_reset_before && !core_reset_hclk;
-
+  // in reset. A core reset clears the configuration in the core, so the send
+  // is requested through it and CONFIG_PENDING stays high from the reset until
+  // the resent word is acknowledged.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       send_request <= 1'b1;
     end
-    else if (config_write || core_reset_end) begin
+    else if (config_write || core_reset_hclk) begin
       send_request <= 1'b1;
     end
     else if (config_launch) begin

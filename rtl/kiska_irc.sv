@@ -49,6 +49,13 @@ module kiska_irc #(
 
   assign rst = reset_pipe[3];
 
+  // The stream ports' valid and ready registers are cleared from the first
+  // edge that samples rst_n low, ahead of the pipeline, so that no vector or
+  // beat moves once the reset has begun.
+  logic port_reset;
+
+  assign port_reset = rst || !rst_n;
+
   // Scan chains are stitched in the layout flow.
   assign scan_out = '0;
 
@@ -110,7 +117,7 @@ module kiska_irc #(
   logic [5:0]   drop_number;
   logic         drop_symbol;
 
-  assign accept = cfg_applied && !rst && !ahb_reset_core;
+  assign accept = cfg_applied && !port_reset && !ahb_reset_core;
 
   kiska_ingress u_ingress (
     .clk            (clk),
@@ -312,7 +319,7 @@ module kiska_irc #(
   // Egress
   kiska_egress u_egress (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (port_reset),
     .beat_valid (beat_valid),
     .beat_ready (beat_ready),
     .beat_data  (beat_data),

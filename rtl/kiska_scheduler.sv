@@ -179,11 +179,29 @@ module kiska_scheduler (
   end
 
   // Symbol-0 lifetime
+  // Once the count ends, the lifetime stays over until the next accepted
+  // symbol-0 vector, so a symbol-0 job taken in that time leaves its group
+  // empty as well as the groups stored when the count ended.
   logic [19:0] lifetime_cycles;
   logic        lifetime_armed;
+  logic        lifetime_count_end;
+  logic        lifetime_over;
   logic        lifetime_end;
 
-  assign lifetime_end = lifetime_armed && cfg_lifetime != 8'd0 && lifetime_cycles[19:12] >= cfg_lifetime;
+  assign lifetime_count_end = lifetime_armed && cfg_lifetime != 8'd0 && lifetime_cycles[19:12] >= cfg_lifetime;
+  assign lifetime_end = lifetime_count_end || lifetime_over;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lifetime_over <= 1'b0;
+    end
+    else if (symbol0_seen) begin
+      lifetime_over <= 1'b0;
+    end
+    else if (lifetime_count_end) begin
+      lifetime_over <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -194,7 +212,7 @@ module kiska_scheduler (
       lifetime_armed <= 1'b1;
       lifetime_cycles <= '0;
     end
-    else if (lifetime_end) begin
+    else if (lifetime_count_end) begin
       lifetime_armed <= 1'b0;
     end
     else if (lifetime_armed && lifetime_cycles != '1) begin
