@@ -1,4 +1,4 @@
-# kiska_irc, scan shift mode (times in ps, capacitances in fF)
+# kiska_irc, scan mode: shift and capture under the tester (times in ps, capacitances in fF)
 
 # Tester clocks
 # The tester drives clk and hclk at 200 MHz on one edge, so the two domains
@@ -21,13 +21,16 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+# Their setup and hold times take the same 10%, since the delay derates
+# leave the checks at the typical view's 50 ps
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
-
-# Shift mode: scan enable on
-set_case_analysis 1 [get_ports scan_en]
 
 # Shift mode: the tester holds both resets released
 set_case_analysis 1 [get_ports {rst_n hresetn}]
@@ -36,6 +39,10 @@ set_case_analysis 1 [get_ports {rst_n hresetn}]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ahb [at_mean_arrival hclk]
+
+# Scan enable, switched by the tester between shift and capture
+set_input_delay {*}$core -max 2000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # Scan chains
 set_input_delay {*}$core -max 2000 [get_ports {scan_in[*]}]
@@ -60,21 +67,25 @@ set_output_delay {*}$ahb -max 2000 $ahb_outputs
 set_output_delay {*}$ahb -min 0 $ahb_outputs
 
 # Functional crossings between the two tester clocks
-# In shift every flop takes its scan input, so the D inputs of the
-# synchronizers' first stages and of the handshakes' held-word captures are
-# not captured here; their bounds are those of the func mode. The hold checks
-# of the scan paths between the clocks, through the lockup latch, remain.
-set crossing_captures [get_pins {
+# In shift every flop takes its scan input, and in a capture cycle the tester
+# pulses clk and hclk in separate cycles, so the D inputs of the
+# synchronizers' first stages and of the handshakes' held-word captures never
+# take data launched by the other clock in the same cycle. Their bounds are
+# those of the func mode. Paths into them from their own clock, and the scan
+# paths between the clocks through the lockup latches, keep their hold checks.
+set clk_crossing_captures [get_pins {
   u_ahb_regs/u_ahb_reset_sync/u_sync/meta_reg/D
-  u_ahb_regs/u_core_reset_sync/u_sync/meta_reg/D
   u_ahb_regs/u_config_handshake/u_request_sync/meta_reg/D
-  u_ahb_regs/u_config_handshake/u_acknowledge_sync/meta_reg/D
-  u_ahb_regs/u_status_handshake/u_request_sync/meta_reg/D
   u_ahb_regs/u_status_handshake/u_acknowledge_sync/meta_reg/D
   u_ahb_regs/u_config_handshake/dst_data[*]_reg/D
+}]
+set hclk_crossing_captures [get_pins {
+  u_ahb_regs/u_core_reset_sync/u_sync/meta_reg/D
+  u_ahb_regs/u_config_handshake/u_acknowledge_sync/meta_reg/D
+  u_ahb_regs/u_status_handshake/u_request_sync/meta_reg/D
   u_ahb_regs/u_status_handshake/dst_data[*]_reg/D
 }]
-# No hold check on the functional crossing captures in shift (see above)
-set_false_path -hold -from [get_clocks hclk] -to $crossing_captures
-# No hold check on the functional crossing captures in shift (see above)
-set_false_path -hold -from [get_clocks clk] -to $crossing_captures
+# No hold check from hclk on the clk crossing captures (see above)
+set_false_path -hold -from [get_clocks hclk] -to $clk_crossing_captures
+# No hold check from clk on the hclk crossing captures (see above)
+set_false_path -hold -from [get_clocks clk] -to $hclk_crossing_captures

@@ -5,7 +5,7 @@
 #   extract          eco.odb's parasitics, as the final stage extracts them
 #   measure VIEW=M_C each LVT scan flop's worst setup slack through its
 #                    output (launch) and at its D and SI pins (capture), and
-#                    its hold slack at D and SI, in one mode at one corner
+#                    its hold slack at D, SI and SE, in one mode at one corner
 #   swap             at SS alone, in func: swap each flop that keeps
 #                    FLOPS_LAUNCH_PS at launch, FLOPS_CAPTURE_PS at capture
 #                    and FLOPS_HOLD_PS of hold in every view; time again and
@@ -135,7 +135,7 @@ switch $step {
     set count 0
     dict for {name inst} [flop_insts $from] {
       set out [flop_pins $inst QN]
-      set ins [flop_pins $inst {D SI}]
+      set ins [flop_pins $inst {D SI SE}]
       puts $channel [join [list $name [pin_slack $out max] [min_slack $ins max] [min_slack $ins min]] \t]
       incr count
     }

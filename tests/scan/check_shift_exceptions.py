@@ -18,10 +18,10 @@ import sys
 
 def capture_patterns(sdc_path):
     text = open(sdc_path).read()
-    block = re.search(r"set crossing_captures \[get_pins \{(.*?)\}\]", text, re.S)
-    if not block:
-        raise SystemExit(f"check_shift_exceptions: no crossing_captures list in {sdc_path}")
-    patterns = block.group(1).split()
+    blocks = re.findall(r"set (clk|hclk)_crossing_captures \[get_pins \{(.*?)\}\]", text, re.S)
+    if sorted(name for name, _ in blocks) != ["clk", "hclk"]:
+        raise SystemExit(f"check_shift_exceptions: no clk_crossing_captures and hclk_crossing_captures lists in {sdc_path}")
+    patterns = " ".join(body for _, body in blocks).split()
     if not patterns:
         raise SystemExit("check_shift_exceptions: empty crossing_captures list")
     for pattern in patterns:
