@@ -296,13 +296,13 @@ foreach line [clock_lines $reports/grt_balance_before_clock.rpt] {
 # starts ahead of the edits: a copy made before it stopped the placer's
 # update of the routes (SIGSEGV in grt::GlobalRouter::addDirtyNet).
 #
-# Each pass judges a fresh global route of the whole design, as the next
-# session makes of grt_balanced.odb, and not the incremental routes of the
-# pass before: on the incremental routes runs dev_ps and dev_pa read 52.5 ps
+# With GRT_BALANCE_FRESH each pass judges a fresh global route of the whole
+# design, as the next session makes of grt_balanced.odb, and not the
+# incremental routes of the pass before: on the incremental routes runs dev_ps and dev_pa read 52.5 ps
 # of spread at SS after the balance, and the next session's fresh route of
 # the same database 75.5 and 75.6 ps, with the mean 9 to 12 ps later.
 for {set pass 0} {$pass < [gb_setting PASSES]} {incr pass} {
-  if {$pass > 0} {
+  if {$pass > 0 && [gb_setting FRESH]} {
     route_or_stop fresh_$pass -congestion_iterations [setting CONGESTION_ITERATIONS]
     estimate_parasitics -global_routing
   }
@@ -311,11 +311,16 @@ for {set pass 0} {$pass < [gb_setting PASSES]} {incr pass} {
   lappend balance_lines "grt balance pass $pass: [llength $splits] nets split"
   detailed_placement
   route_or_stop balance_$pass -end_incremental
+  if {![gb_setting FRESH]} {
+    estimate_parasitics -global_routing
+  }
   if {![llength $splits]} break
 }
 # The figures after the balance are read on a fresh route too
-route_or_stop balanced -congestion_iterations [setting CONGESTION_ITERATIONS]
-estimate_parasitics -global_routing
+if {[gb_setting FRESH]} {
+  route_or_stop balanced -congestion_iterations [setting CONGESTION_ITERATIONS]
+  estimate_parasitics -global_routing
+}
 sta::worst_slack_cmd max
 foreach line [clock_lines $reports/grt_balance_clock.rpt] {
   lappend balance_lines "after the balance, $line"

@@ -75,6 +75,9 @@ GRT_BALANCE := 1
 GRT_BALANCE_LATE_PS := 20
 GRT_BALANCE_EXCESS_PS := 8
 GRT_BALANCE_PASSES := 2
+# Judge each pass on a fresh route of the whole design (1), or on the
+# incremental routes of the pass before (0, as releases 1.1 and 1.2 were built)
+GRT_BALANCE_FRESH := 0
 
 # Detailed routing
 DRT_END_ITERATION := 64
