@@ -260,6 +260,8 @@ solve loads the group        empty
 malformed symbol 0           empty, if it was symbol 0 stored (a merged group
                              keeps its pending solve)
 symbol-0 lifetime ends       every symbol-0-stored group becomes empty
+symbol-0 job, lifetime over  empty, from the lifetime's end until the next
+                             accepted symbol-0 vector
 core reset                   empty
 ============================ ================================================
 
@@ -275,7 +277,10 @@ The symbol-0 lifetime is counted from the last accepted symbol-0 vector, in
 units of 4,096 cycles set by ``CONFIG.LIFETIME`` (reset value 128, so
 524,288 cycles or 466 us). The same slot's symbol 1 always arrives sooner and
 the next slot's later, so stale symbol-0 sums cannot merge with a symbol 1 of
-another slot. A value of 0 turns the lifetime off.
+another slot. Once the count has ended, the lifetime stays over until the next
+accepted symbol-0 vector. A symbol-0 group that was taken in that time, after
+waiting in its buffer or under Schedule rule 4, is therefore not stored either,
+and its symbol 1 is dropped. A value of 0 turns the lifetime off.
 
 Malformed groups
 ----------------
@@ -560,7 +565,9 @@ egress port, splits the lane's conjugate signs and shifts the shrink in a
 stage of its own. From then on an RTL change needs a reason from a timing
 report, a review finding or a failing test, written in its commit message.
 
-Changes since the freeze, none of which changes a port's behaviour:
+Changes since the freeze are listed below. The first three change no port's
+behaviour. The last three mend behaviour at the ports that did not meet the
+interface or this specification, each found by a failing test.
 
 =========== ===================================== ===================================
 commit      change                                reason
@@ -574,6 +581,16 @@ commit      change                                reason
             request (rounds start on even         check could not prove, and random
             entries with two lanes)               runs that differed at an SRAM
                                                   address (sign-off run ``whole_c2``)
+``829164a`` the symbol-0 lifetime stays over      a symbol-0 group taken after the
+            until the next accepted symbol-0      lifetime had ended was stored, and
+            vector                                merged with a symbol 1 arriving
+                                                  much later
+``829164a`` ``res_tready`` and ``inv_tvalid``     both stayed high for four edges
+            are cleared from the first edge that  after ``rst_n`` fell, so a vector
+            samples ``rst_n`` low                 or beat could move in reset
+``829164a`` the configuration send is requested   ``STATUS`` read 0 for one read at
+            through a core reset                  the end of a core reset, before
+                                                  the configuration was acknowledged
 =========== ===================================== ===================================
 
 Release

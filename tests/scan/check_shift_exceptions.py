@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""Proof for the shift mode's hold exceptions on the crossing captures.
+"""Check of the scan mode's hold exceptions on the crossing captures.
 
-The shift constraints drop the hold checks into the D pins of the
-synchronizers' first stages and of the handshakes' held-word captures. That
-holds only if each of those pins belongs to a scan flip-flop whose scan
-enable is the scan_en port through buffers alone: in shift scan_en is 1, the
-flop then takes SI, and D is never sampled. This check reads the capture
-list from the SDC and verifies both facts on a netlist written by
+The scan-mode constraints drop the hold checks into the D pins of the
+synchronizers' first stages and of the handshakes' held-word captures, from
+the other clock only. In shift that holds because each of those pins belongs
+to a scan flip-flop whose scan enable is the scan_en port through buffers
+alone, so the flop takes SI and D is never sampled. This check reads both
+capture lists from the SDC and verifies both facts on a netlist written by
 write_verilog.
 """
 
