@@ -67,7 +67,8 @@
       "+test=resets_traffic",
       "+test=resets_alone +seed=3",
       "+test=resets_both +seed=4",
-      "+test=group_rules"
+      "+test=group_rules",
+      "+test=port_rules"
     ]
   },
   "spec": "doc/specification.rst",
