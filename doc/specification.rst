@@ -567,7 +567,8 @@ report, a review finding or a failing test, written in its commit message.
 
 Changes since the freeze are listed below. The first three change no port's
 behaviour. The last three mend behaviour at the ports that did not meet the
-interface or this specification, each found by a failing test.
+interface or this specification. The testbench run ``port_rules`` fails on
+each of the three without its change, and the reset runs fail on the second.
 
 =========== ===================================== ===================================
 commit      change                                reason
