@@ -181,17 +181,18 @@ each low for at least 16 ``hclk`` cycles (32 ns, or 36 ``clk`` cycles).
 reset       when asserted alone                       first transfers after it ends
 =========== ========================================= =========================================
 ``rst_n``   Jobs, solves and group states are lost.   AHB in the first cycle. Residual vectors
-            The AHB registers keep their values       once ``res_tready`` rises, at least 4
-            and keep answering.                       ``clk`` cycles after the release and once
-                                                      the core has applied the configuration
-                                                      again.
+            The AHB registers keep their values       once ``res_tready`` rises, after the
+            and keep answering.                       fifth ``clk`` edge that samples ``rst_n``
+                                                      high and once the core has applied the
+                                                      configuration again.
 ``hresetn`` The AHB registers take their reset        AHB in the first cycle. Residual vectors
             values. The core keeps its group states   once ``res_tready`` rises, when the core
             and sums and lets a running solve finish. has applied the reset values.
 =========== ========================================= =========================================
 
-A weight beat in flight when ``rst_n`` falls is abandoned, and ``inv_tvalid``
-stays low until 4 cycles after ``rst_n`` rises. Every case is listed in
+A weight beat that has not moved by the first ``clk`` edge that samples
+``rst_n`` low is abandoned, and ``inv_tvalid`` is low from the second such edge
+to at least the fifth edge that samples ``rst_n`` high. Every case is listed in
 *Kiska-IRC interface*, section Where requests meet.
 
 Scan
@@ -233,6 +234,9 @@ check corner slack (ps)
 setup SS     2341.8
 hold  FF     7.0
 ===== ====== ==========
+
+In a capture cycle the tester pulses ``clk`` and ``hclk`` in separate cycles,
+or ATPG masks the 49 crossing captures listed in the shift constraints.
 
 Power
 =====

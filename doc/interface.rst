@@ -61,10 +61,13 @@ sends symbol 0 for groups 0 to 45, then symbol 1 for groups 0 to 45.
 
 ``res_tready`` is low:
 
-* while ``rst_n`` is low and for 4 cycles after it rises;
+* at every ``clk`` edge from the second that samples ``rst_n`` low to the
+  fifth that samples it high;
 * after either reset, until the core has applied the configuration;
-* while both group buffers are taken, one by a running outer-product job and
-  one by a complete group that waits for the lanes.
+* while both group buffers are taken, each by a running outer-product job or
+  by a complete group that waits;
+* in single cycles while the next vector would complete a group and the other
+  buffer is taken.
 
 A malformed group is accepted vector by vector and then dropped, as
 *Kiska-IRC block specification* lists. It is counted in ``DROPPED`` and sends
@@ -80,9 +83,11 @@ beat, and ``inv_tlast`` is high on beat 8. Groups leave in the order they are
 solved, which is the order of the group numbers within a slot. A group that was
 dropped leaves a gap in the group numbers.
 
-``inv_tvalid`` is low while ``rst_n`` is low and for 4 cycles after it rises.
+``inv_tvalid`` is low at the same edges of a core reset as ``res_tready``.
 ``inv_tready`` may be held low for any time. The solve then waits at its drain
-and the next solve waits for it.
+and the next solve waits for it. A solve ends when its last beat enters the
+two-beat output buffer, so the next solve may start while up to two beats of
+the previous group wait at the port.
 
 Registers
 =========
@@ -104,7 +109,7 @@ Bits not listed read as zero and ignore writes.
 
 * ``SHIFT`` is the shrink shift s, 1 to 7. A write of 0 stores 1.
 * ``LIFETIME`` is the symbol-0 lifetime in units of 4,096 ``clk`` cycles. A
-  value of 0 turns it off.
+  value of 0 turns it off. A new value applies to the count already running.
 * ``CORE_RESET`` is high while the core is in reset, as seen through the
   reset synchronizer (about three ``hclk`` cycles late).
 * ``CONFIG_PENDING`` is high from a write to ``CONFIG`` or the end of either
@@ -113,8 +118,12 @@ Bits not listed read as zero and ignore writes.
   first reads after ``rst_n`` falls, before ``CORE_RESET`` shows the reset,
   it may read either value.
 * ``DROPPED`` and ``SOLVED`` are counted in the core and copied to the
-  ``hclk`` side by the status handshake, so a read shows a value at most about
-  ten ``hclk`` cycles old. Both read 0 while the core is in reset.
+  ``hclk`` side by the status handshake, so a read shows a value at most 7
+  ``hclk`` and 6 ``clk`` cycles old, counted from the event at the ports to
+  the data phase of the read. A symbol-1 group dropped for the state of its
+  group is judged in arrival order. Its event is its last vector or, if later,
+  the moment the complete group received before it is taken or dropped. Both
+  read 0 while the core is in reset.
 
 Responses
 ---------
@@ -139,8 +148,8 @@ case                             outcome
 ================================ ==========================================================
 ``CONFIG`` write during a solve  The running solve keeps the shift it latched at its start.
                                  Solves that start after the core has applied the new word
-                                 use it. The core applies it about 4 ``hclk`` and 3 ``clk``
-                                 cycles after the write's data phase.
+                                 use it. The core applies it at most 3 ``hclk`` and
+                                 7 ``clk`` cycles after the write's data phase.
 two ``CONFIG`` writes in a row   The last value written is applied. A value in between may
                                  never reach the core.
 symbol-0 group for a group that  Its job waits until that group's solve has loaded, then
@@ -148,15 +157,18 @@ is still merged                  overwrites the new sums. A waiting job does not
                                  solves.
 symbol-1 merge and a solve load  The load waits until every merge write has landed, since
                                  the store has one port per SRAM.
-``rst_n`` alone, mid-traffic     Jobs, solves and group states are lost, a beat in flight on
-                                 ``inv_`` is abandoned, and both stream ports are idle
-                                 until 4 cycles after ``rst_n`` rises. The AHB side keeps
-                                 answering. The configuration is sent again, and
-                                 ``res_tready`` rises once the core has applied it.
-``hresetn`` alone, mid-traffic   The AHB registers take their reset values. The core keeps
-                                 its group states and sums, lets a running job or solve
-                                 finish, starts no new solve and holds ``res_tready`` low
-                                 until the reset values have been applied.
+``rst_n`` alone, mid-traffic     Jobs, solves and group states are lost. A beat on ``inv_``
+                                 that has not moved by the first ``clk`` edge that samples
+                                 ``rst_n`` low is abandoned, and both stream ports are idle
+                                 from the second such edge to at least the fifth edge that
+                                 samples ``rst_n`` high. The AHB side keeps answering. The
+                                 configuration is sent again, and ``res_tready`` rises once
+                                 the core has applied it.
+``hresetn`` alone, mid-traffic   The AHB registers take their reset values, but ``DROPPED``
+                                 and ``SOLVED`` keep their values. The core keeps its group
+                                 states and sums, lets a running job or solve finish,
+                                 starts no new solve and holds ``res_tready`` low until the
+                                 reset values have been applied.
 a transfer in the first cycle    Taken normally, as ``hresetn`` resets the slave directly.
 after ``hresetn`` rises
 a transfer in the first cycle    Taken normally. The AHB side does not see ``rst_n`` except

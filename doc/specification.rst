@@ -242,9 +242,10 @@ For a source pacing one vector every 24 cycles or more at L = 2, and after
 the configuration has been applied, ``res_tready`` is low for at most 36
 cycles in a row, except before the first vector that follows group 45. That
 vector waits until group 44's job has released its buffer, which is at most
-648 + 16 - 18 x 24 = 232 cycles, and the bound there is 240 cycles. The
-estimator sends the next symbol's group 0 much later than that, so the
-exception costs nothing in a real slot. The paced testbench run measures both.
+648 + 16 - 18 x 24 = 232 cycles, and the bound there is 240 cycles. At
+L = 3 the same bounds hold. The estimator sends the next symbol's group 0
+much later than that, so the exception costs nothing in a real slot. The
+paced testbench run measures both.
 
 Group states
 ------------
