@@ -433,8 +433,10 @@ its own clock, so each is timed as an input of that clock.
   applied. Queued solves wait, ``res_tready`` goes low, and a running solve
   finishes with the shift it latched. Group states and stored sums are kept.
 * ``rst_n`` enters a register pipeline of four stages that fans out to the
-  core. ``res_tready`` and ``inv_tvalid`` stay low until it has released. All
-  group states become empty and every job is abandoned. Its copy into the
+  core. ``res_tready`` and ``inv_tvalid`` are cleared from the first edge that
+  samples ``rst_n`` low, ahead of the pipeline, and stay low until it has
+  released. All group states become empty and every job is abandoned. Its
+  copy into the
   ``hclk`` domain clears the AHB end of both handshakes and sets
   ``STATUS.CORE_RESET``. The AHB registers keep their values and keep
   answering.
