@@ -111,7 +111,9 @@ Bits not listed read as zero and ignore writes.
 * ``LIFETIME`` is the symbol-0 lifetime in units of 4,096 ``clk`` cycles. A
   value of 0 turns it off. A new value applies to the count already running.
 * ``CORE_RESET`` is high while the core is in reset, as seen through the
-  reset synchronizer (about three ``hclk`` cycles late).
+  reset synchronizer. It rises at most three ``hclk`` edges after the core's
+  reset, which follows ``rst_n`` by four ``clk`` edges, and falls as late
+  after the release.
 * ``CONFIG_PENDING`` is high from a write to ``CONFIG`` or the end of either
   reset until the core has acknowledged the configuration, and while
   ``CORE_RESET`` is high, since the core then holds no configuration. In the
