@@ -4,9 +4,10 @@ Kiska-IRC design review
 
 The plan was reviewed twice, each time by reading it against the
 requirements and working concrete cases through it, and its clock schedule
-once more after release 1.0. Every finding is listed
-here with its failing case, its severity, the fix (or the reason for none) and
-the test or run that covers it. The status column says whether that test has
+once more after release 1.0. Faults found at the ports and in the
+constraints after release 1.1 are listed with them. Every finding is given
+with its failing case, its severity, the fix (or the reason for none) and the
+test or run that covers it. The status column says whether that test has
 run on the design and what it showed.
 
 First review
@@ -268,6 +269,67 @@ clock figures of release 1.0 (run ``runG``).
        60 ps and its lead at SS, TT and FF. The ECO's clock-slew step
        leaves the SRAM clock nets alone.
      - the clock report in ``make signoff``, seen to fail on a bad input
+
+Port and constraint review
+==========================
+
+Faults at the ports of release 1.1 against the interface, and places where
+its constraints checked less than the specification and the integration notes
+claim, each with the input that showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - At ``LIFETIME`` 2, a symbol 0 that waited in its buffer behind a
+       stalled drain was taken 3,800 cycles after the lifetime had ended.
+       The end had been a pulse, so the group stayed stored, and a symbol 1
+       sent 24,576 cycles later merged with it. The same held for a symbol 0
+       waiting under Schedule rule 4.
+     - high
+     - The lifetime stays over until the next accepted symbol-0 vector, and
+       a symbol-0 job taken in that time leaves its group empty.
+     - bench run ``port_rules`` (both cases, dropped and counted)
+   * - P2
+     - ``res_tready`` and ``inv_tvalid`` stayed high for four edges after
+       ``rst_n`` fell, because their registers were cleared by the fourth
+       stage of the reset pipeline. A vector or beat could move and be lost.
+     - medium
+     - Both registers are cleared from the first edge that samples ``rst_n``
+       low.
+     - every bench run's port monitor, from the second edge of a reset; bench
+       run ``port_rules`` with a beat waiting
+   * - P3
+     - ``STATUS`` read 0 for one read at the end of a core reset, before the
+       configuration was resent, because the send was requested one
+       ``hclk`` cycle after the reset had ended.
+     - medium
+     - The send is requested through the core reset, so ``CONFIG_PENDING``
+       stays high until the resent word is acknowledged.
+     - bench run ``port_rules`` (back-to-back reads through eight resets at
+       eight ``hclk`` phases)
+   * - C1
+     - The SRAMs' 10% derate was set on their delays only, so their setup and
+       hold checks kept the typical view's 50 ps.
+     - medium
+     - A ``-cell_check`` derate of 10% on both SRAM cells in both modes
+       (55 ps).
+     - sign-off ``slack`` in both modes at SS, TT and FF
+   * - C2
+     - The shift mode held ``scan_en`` at 1, so no sign-off view timed it
+       switching 2.0 ns into the tester's cycle, and the flop stage after the
+       ECO changed the SE pins' cells unjudged.
+     - medium
+     - The scan mode times ``scan_en`` switching with the tester's budget.
+       The crossing captures lose their hold check from the other clock
+       only, and the flop stage measures hold at SE.
+     - sign-off ``slack`` in shift mode; the shift-exception check
 
 Status of the covering tests and runs
 =====================================
