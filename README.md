@@ -28,19 +28,31 @@ it through global routing in this way and gave `runG`'s figures (82,558
 cells and 8,317 hold buffers after the tree, 83,501 cells after global
 routing). Release 1.1 is built the same way from `962b0e3`.
 
-Commits after `962b0e3` change the flow for the next build and are not
-released. Two builds of release 1.2 from clean clones failed sign-off
-(section *Release 1.2 builds: not signed off* below): `b3eed33` (run
-`rel12`) by 0.2 ps of hold at SS, and `d607006` (run `rel12c`, with the fix
-of that miss and a flop stage that met the power target) on the slew limit
-at SS, 84 pins at up to 349.5 ps against 320. The main line holds the fix of
-the second (`328c4e2`); development run `vt2_dev` gave `SIGNOFF PASS kiska_irc: 29 passed` on
-`rel12c`'s own ECO database with it. It also holds the register-tree
-balance judged on fresh global routes (`255c91a`, on by default), and,
-off by default, three power levers, a larger tap for the SRAMs that lead
-least and the flop swap ahead of hold repair (`CTS_FLOPS_RVT`).
+Commits after `962b0e3` are not released. Two builds of release 1.2 from
+clean clones failed sign-off (section *Release 1.2 builds: not signed off*
+below): `b3eed33` (run `rel12`) by 0.2 ps of hold at SS, and `d607006` (run
+`rel12c`) on the slew limit at SS, 84 pins at up to 349.5 ps against 320.
+The main line holds the fix of the second (`328c4e2`). Development run
+`vt2_dev` gave `SIGNOFF PASS kiska_irc: 29 passed` on `rel12c`'s own ECO
+database with it.
 
-The RTL is frozen at commit `7b839c3` with the three changes listed in the
+The main line also holds three RTL changes at the ports (`829164a`), which
+release 1.1 lacks. A symbol-0 group taken after the symbol-0 lifetime has
+ended is no longer stored, `res_tready` and `inv_tvalid` are low from the
+second edge of a core reset, and `STATUS` no longer reads 0 for one read at
+the end of a core reset. Bench run `port_rules` fails on each of the three
+in release 1.1's RTL. The constraints of the main line derate the SRAMs'
+setup and hold checks by 10% and time `scan_en` switching in the scan mode
+(`f75f388`), which release 1.1's did not. Build `rel13` of commit `cc748ce`
+carries all of these and had not finished when this was written, so no
+layout of them is signed off yet.
+
+The register-tree balance judged on fresh global routes (`GRT_BALANCE_FRESH`)
+and, off by default too, three power levers, a larger tap for the SRAMs that
+lead least and the flop swap ahead of hold repair (`CTS_FLOPS_RVT`) stay in
+the flow as options.
+
+The RTL is frozen at commit `7b839c3` with the six changes listed in the
 specification's RTL freeze section. The outline is a core of 380.592 x
 95.310 um in a die of 384.912 x 99.630 um (38,349 um2).
 
@@ -329,8 +341,8 @@ database that the early sign-off and the floorplan and scan checks judge.
 whole `signoff run signoff/kiska_irc.toml`, and then the project's own scripts
 (`scripts/signoff/signoff.mk`): the four-state reset check in Icarus on the
 RTL and the final netlist, the scan shift through all 16 chains of the routed
-database, the proof of the shift mode's hold exceptions on the final netlist
-(it passed on the netlists of runs `runG` and `rel11`), the SLVT share by stage, the register-file report, and the clock
+database, the check of the scan mode's hold exceptions on the final netlist
+(each crossing capture a scan flip-flop on `scan_en`), the SLVT share by stage, the register-file report, and the clock
 report with insertion delay and skew for each group of sinks.
 The clock report also gives each SRAM clock pin's slew at TT against 60 ps
 and its lead on the launching registers at SS, TT and FF, and compares the
@@ -339,8 +351,8 @@ add to their summaries the hold buffers counted by the pin that each chain
 ends at (`flow/scripts/hold_buffers.py`), and the clock-tree stage checks
 the re-ordered scan chains. Since commit `2e915fe` (after release 1.1) the
 global-route stage first balances the register tree on a global route in a
-session of its own (`flow/grt_balance.tcl`, `GRT_BALANCE`), since `255c91a`
-judging each pass on a fresh route. Since `3f19309` the ECO judges each
+session of its own (`flow/grt_balance.tcl`, `GRT_BALANCE`). With
+`GRT_BALANCE_FRESH` (off by default) it judges each pass on a fresh route. Since `3f19309` the ECO judges each
 round's result again in each mode at each corner, one view a session
 (`flow/eco_judge.tcl`), buffers the hold endpoints under 3 ps there in its
 next round, and fails if any remain. Since `01d1643` a stage `flops`
