@@ -83,12 +83,19 @@ set_output_delay {*}$core -max 355 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # Scan enable in the flow: it switches only under the tester, which drives it
-# 2.0 ns into a 5.0 ns shift cycle, so it gets that cycle and not one of clk
+# 2.0 ns into a 5.0 ns shift cycle and strobes scan_out at 3.0 ns, so these
+# paths get that cycle and not one of clk
 if {[info exists ::scan_enable_free] && $::scan_enable_free} {
   set_input_delay {*}$core -max 2000 [get_ports scan_en]
   set_input_delay {*}$core -min 0 [get_ports scan_en]
-  # Bound of one shift cycle on the scan enable, in place of the clk period
-  set_max_delay 5000 -from [get_ports scan_en]
+  # The tester's strobe, moved into one clk period: 889 - 27 + 2,078 ps leave
+  # 2,940 ps to scan_out, as the scan mode's 5,000 - 60 - 2,000 do
+  set_output_delay {*}$core -max -2078 [get_ports {scan_out[*]}]
+  # Bound of one shift cycle from the scan enable to the registers and clock
+  # gates, in place of the clk period
+  set_max_delay 5000 -from [get_ports scan_en] -to [all_registers -data_pins]
+  # Bound of one shift cycle from the scan enable to the clock gates' test enables
+  set_max_delay 5000 -from [get_ports scan_en] -to [get_pins -hierarchical */u_icg/SE]
   # Repair sizes every output for the shift mode's load as well
   set_load 10 [all_outputs]
 }
