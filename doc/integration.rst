@@ -221,12 +221,15 @@ Each chain's last flip-flop reaches its ``scan_out`` pin through an AND gate
 with ``scan_en``, so every ``scan_out`` is low in functional mode, as the RTL
 ties it. ``scan_en`` also drives the test enable of every clock gate.
 
-In shift mode the tester clocks ``clk`` and ``hclk`` together at 200 MHz
-(5.0 ns) on one edge, with ``scan_en`` high and both resets high. It may drive
+Under the tester the block runs in scan mode. The tester clocks ``clk`` and
+``hclk`` together at 200 MHz (5.0 ns) on one edge, with both resets high, and
+switches ``scan_en`` between shift (high) and capture (low). It may drive
 ``scan_in`` and ``scan_en`` up to 2.0 ns after the clock edge, and
 ``scan_out`` is valid 3.0 ns after it, both counted from the mean register
-arrival. Sign-off run ``whole_rel11`` gives the following worst slack in this
-mode.
+arrival, so the path from ``scan_en`` through a ``scan_out`` gate to its port
+has 940 ps. The scan-mode constraints time ``scan_en`` switching. Release 1.1
+was signed off with ``scan_en`` held high in this mode, and sign-off run
+``whole_rel11`` gives the following worst slack there.
 
 ===== ====== ==========
 check corner slack (ps)
@@ -236,7 +239,8 @@ hold  FF     7.0
 ===== ====== ==========
 
 In a capture cycle the tester pulses ``clk`` and ``hclk`` in separate cycles,
-or ATPG masks the 49 crossing captures listed in the shift constraints.
+or ATPG masks the 49 crossing captures listed in the scan-mode constraints,
+which keep no hold check from the other clock.
 
 Power
 =====

@@ -101,6 +101,10 @@ rel12c       d607006    eco        +6.5         0             +6.7   0        0 
 rel12c       d607006    flops      +5.8         0             +12.6  --       --    75,858 cells      2026-12-25_build_1_2c.rst (7,512 flops to RVT)
 whole_rel12c d607006    sign-off   +5.8         0             +12.6  --       0     38,349 um2 die    2026-12-25_build_1_2c.rst (FAIL: electrical, slew at SS)
 vt2_dev      880bf88    sign-off   +5.8         0             +12.6  --       0     38,349 um2 die    2026-12-25_build_1_2c.rst (PASS; rel12c's ECO database)
+rel13        cc748ce    placement  +19.9        0             --     --       --    50.6% of core     2026-12-26_build_1_3.rst (port mends, SRAM check derate)
+rel13        cc748ce    clock tree -7.2         -0.07         +2.1   --       --    76,322 cells      2026-12-26_build_1_3.rst
+rel13        cc748ce    global rt. +6.1         0             +12.0  0        --    76,792 cells      2026-12-26_build_1_3.rst
+rel13        cc748ce    routed     --           --            --     0        0     76,792 cells      2026-12-26_build_1_3.rst (8,100 s)
 ============ ========== ========== ============ ============= ====== ======== ===== ================= =========================================
 
 The die of run ``lead_l2`` is 382.8 x 99.1 um (core 378.4 x 94.8 um, 35,864 um2)

@@ -43,9 +43,15 @@ second edge of a core reset, and `STATUS` no longer reads 0 for one read at
 the end of a core reset. Bench run `port_rules` fails on each of the three
 in release 1.1's RTL. The constraints of the main line derate the SRAMs'
 setup and hold checks by 10% and time `scan_en` switching in the scan mode
-(`f75f388`), which release 1.1's did not. Build `rel13` of commit `cc748ce`
-carries all of these and had not finished when this was written, so no
-layout of them is signed off yet.
+(`f75f388`), which release 1.1's did not. In the scan mode the path from
+`scan_en` through a chain's `scan_out` gate to its port has 940 ps, and the
+flow's own view had bounded it by a whole shift cycle, so no stage repaired
+it: on the global-route database of build `rel13` (commit `cc748ce`) it
+reads -0.53 ps with estimated wires. Since `3552533` the flow's view gives
+that path the tester's budget. Build `rel13` started before that change and
+had not finished when this was written, so no layout with these changes is
+signed off yet (record *Build of the port mends: the scan mode's scan_out
+path*).
 
 The register-tree balance judged on fresh global routes (`GRT_BALANCE_FRESH`)
 and, off by default too, three power levers, a larger tap for the SRAMs that
