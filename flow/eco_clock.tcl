@@ -41,7 +41,13 @@ proc split_clock_leaves {misses cell} {
     set count [llength $pins]
     set x [expr {round($x / $count)}]
     set y [expr {round($y / $count)}]
-    set leaf_net [$block findNet $net]
+    # By the pin's own net: the database escapes names that hold brackets
+    # (clknet_2_3_0_u_solver/u_register_file/g_entry[18].gated_clock of run
+    # rel13), so a search by the timer's name finds nothing there
+    set leaf_net [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
+    if {$leaf_net eq "NULL"} {
+      stage_fail "eco: no database net for the clock net $net"
+    }
     set leaf {}
     foreach iterm [$leaf_net getITerms] {
       if {[$iterm isOutputSignal]} {
