@@ -1,6 +1,6 @@
-===========================================================
-Build of the port mends: the scan mode's scan_out path
-===========================================================
+=================================================================
+Build of the port mends: an ECO stop and the scan mode's scan_out
+=================================================================
 
 Run ``rel13`` built commit ``cc748ce`` from a clean clone beside the project
 with an empty ``build/`` (a link to an empty cache folder), with the flow's 8
@@ -12,8 +12,8 @@ from 03:17 (UTC). The commit holds the three RTL mends at the ports
 (``829164a``), the SRAM check derate and the scan mode with ``scan_en``
 switching (``f75f388``), and the flow of the release 1.2 builds with the flop
 stage's slew fix (``328c4e2``) and the fresh-route balance off
-(``cc748ce``). It had not finished when this record was written, so it is
-no release.
+(``cc748ce``). It stopped in the ECO at 06:58, three minutes after detailed
+routing had ended, so it is no release.
 
 Stages
 ------
@@ -88,6 +88,36 @@ built before the change, so its ECO repairs the path only if its routes
 give it less delay; its ECO judge stops the stage on a setup miss in the
 scan mode.
 
+The ECO stop
+------------
+
+The ECO's first repair round split two clock nets whose pins had over 55 ps
+of slew at SS, and stopped on the second::
+
+    eco: 7 clock pins on 2 nets over 55 ps of slew
+    eco: 5 clock pins of clknet_leaf_92_clk_regs moved to eco_clock_buffer_1_0 beside clkbuf_leaf_92_clk_regs, driven from clknet_5_26__leaf_clk_regs
+    Error: eco.tcl, 267 invalid command name "NULL"
+
+The second net is ``clknet_2_3_0_u_solver/u_register_file/g_entry[18].gated_clock``.
+The split looked its net up in the database by the timer's name, and the
+database holds the brackets escaped, so ``findNet`` gave ``NULL`` where
+``sta::sta_to_db_net`` of the pin's net gives the net (a session on
+``route.odb`` and ``route.spef`` at SS listed both nets and both lookups).
+No earlier build had a gated register-file clock net over the limit.
+Commit ``141fae2`` takes the net through the pin and fails the stage with
+a message if none is found.
+
+Development run ``eco13`` ran the ECO of the main line (``141fae2``, with the
+flow view of ``3552533``) on a copy of ``rel13``'s ``route.odb`` and
+``route.spef``, 8 threads, from 07:06. Its first round split both nets::
+
+    eco: 5 clock pins of clknet_leaf_92_clk_regs moved to eco_clock_buffer_1_0 beside clkbuf_leaf_92_clk_regs, driven from clknet_5_26__leaf_clk_regs
+    eco: 2 clock pins of clknet_2_3_0_u_solver/u_register_file/g_entry[18].gated_clock moved to eco_clock_buffer_1_1 beside clkbuf_2_3_0_u_solver\/u_register_file\/g_entry\[18\].gated_clock, driven from clknet_0_u_solver\/u_register_file\/g_entry\[18\].gated_clock
+    eco: 192 nets to route again
+
+and its setup repair on the extraction started from -32.4 ps at SS
+(61 endpoints, the lane operands worst).
+
 Checks run beside the build
 ---------------------------
 
@@ -103,5 +133,6 @@ What was not run
 ----------------
 
 The ECO, flop, final and hand-off stages, the whole sign-off run and the
-project's scripts on ``rel13`` had not finished when this record was
-written. No layout with the port mends is signed off.
+project's scripts did not run on ``rel13``. No layout with the port mends is
+signed off. The check in the split that fails on a missing net has not seen
+a bad input.

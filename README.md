@@ -48,10 +48,11 @@ setup and hold checks by 10% and time `scan_en` switching in the scan mode
 flow's own view had bounded it by a whole shift cycle, so no stage repaired
 it: on the global-route database of build `rel13` (commit `cc748ce`) it
 reads -0.53 ps with estimated wires. Since `3552533` the flow's view gives
-that path the tester's budget. Build `rel13` started before that change and
-had not finished when this was written, so no layout with these changes is
-signed off yet (record *Build of the port mends: the scan mode's scan_out
-path*).
+that path the tester's budget. Build `rel13` started before that change, and
+it stopped in the ECO on a clock net whose bracketed name the ECO's clock
+split could not find in the database (fixed in `141fae2`). No layout with
+these changes is signed off yet (record *Build of the port mends: an ECO
+stop and the scan mode's scan_out*).
 
 The register-tree balance judged on fresh global routes (`GRT_BALANCE_FRESH`)
 and, off by default too, three power levers, a larger tap for the SRAMs that
