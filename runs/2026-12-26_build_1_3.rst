@@ -83,8 +83,12 @@ registers and the clock gates' test enables. With it the flow's view reads
 the same path at -0.53 ps on the same database, so placement, global
 routing and the ECO repair it. The offset cannot be a bound on the path
 itself, because ``set_max_delay`` leaves out the clock latency that the
-input delay's reference pin carries (-421.7 ps in that trial). ``rel13`` was
-built before the change, so its ECO repairs the path only if its routes
+input delay's reference pin carries (-421.7 ps in that trial). Development
+run ``place13`` built global placement and placement of ``3552533`` from
+``rel13``'s scan database with 4 threads, and its summary equals
+``rel13``'s (``setup at SS, scan_en switching: WNS 19.9 ps``, 73,875 cells):
+with ideal clocks the path is within its 940 ps, and the stages after the
+tree are the first to see it. ``rel13`` was built before the change, so its ECO repairs the path only if its routes
 give it less delay; its ECO judge stops the stage on a setup miss in the
 scan mode.
 
