@@ -120,7 +120,11 @@ flow view of ``3552533``) on a copy of ``rel13``'s ``route.odb`` and
     eco: 192 nets to route again
 
 and its setup repair on the extraction started from -32.4 ps at SS
-(61 endpoints, the lane operands worst).
+(61 endpoints, the lane operands worst) and ended at +8.6 ps on its
+estimate, by sizing and pin swaps alone. Its router then needed 40 and 36
+minutes for its first two passes over the die (2,693 and 1,051 violations
+left), and the run was stopped in its third pass at 08:35, before any judge
+of the round, so it gives no figure of the scan mode.
 
 Checks run beside the build
 ---------------------------

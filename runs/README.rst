@@ -105,6 +105,7 @@ rel13        cc748ce    placement  +19.9        0             --     --       --
 rel13        cc748ce    clock tree -7.2         -0.07         +2.1   --       --    76,322 cells      2026-12-26_build_1_3.rst
 rel13        cc748ce    global rt. +6.1         0             +12.0  0        --    76,792 cells      2026-12-26_build_1_3.rst
 rel13        cc748ce    routed     -32.4        --            --     0        0     76,792 cells      2026-12-26_build_1_3.rst (8,100 s; ECO stopped)
+place13      3552533    placement  +19.9        0             --     --       --    50.6% of core     2026-12-26_build_1_3.rst (flow view with the scan_out budget)
 ============ ========== ========== ============ ============= ====== ======== ===== ================= =========================================
 
 The die of run ``lead_l2`` is 382.8 x 99.1 um (core 378.4 x 94.8 um, 35,864 um2)
