@@ -120,8 +120,9 @@ flow view of ``3552533``) on a copy of ``rel13``'s ``route.odb`` and
     eco: 192 nets to route again
 
 and its setup repair on the extraction started from -32.4 ps at SS
-(61 endpoints, the lane operands worst) and ended at +8.6 ps on its
-estimate, by sizing and pin swaps alone. Its router then needed 40 and 36
+(61 endpoints, the lane operands worst) and ended at +11.2 ps on its
+estimate (42 cells resized, 4 pin swaps, 14 slew buffers and 8 hold
+buffers, one of them at a covariance SRAM's write data). Its router then needed 40 and 36
 minutes for its first two passes over the die (2,693 and 1,051 violations
 left), and the run was stopped in its third pass at 08:35, before any judge
 of the round, so it gives no figure of the scan mode.
