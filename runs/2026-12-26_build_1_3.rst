@@ -124,7 +124,7 @@ and its setup repair on the extraction started from -32.4 ps at SS
 estimate (42 cells resized, 4 pin swaps, 14 slew buffers and 8 hold
 buffers, one of them at a covariance SRAM's write data). Its router then needed 40 and 36
 minutes for its first two passes over the die (2,693 and 1,051 violations
-left), and the run was stopped in its third pass at 08:35, before any judge
+left), and the run was stopped in its third pass at 08:24, before any judge
 of the round, so it gives no figure of the scan mode.
 
 Checks run beside the build
