@@ -88,9 +88,18 @@ run ``place13`` built global placement and placement of ``3552533`` from
 ``rel13``'s scan database with 4 threads, and its summary equals
 ``rel13``'s (``setup at SS, scan_en switching: WNS 19.9 ps``, 73,875 cells):
 with ideal clocks the path is within its 940 ps, and the stages after the
-tree are the first to see it. ``rel13`` was built before the change, so its ECO repairs the path only if its routes
-give it less delay; its ECO judge stops the stage on a setup miss in the
-scan mode.
+tree are the first to see it.
+
+On ``rel13``'s routed database with its extraction (``route.odb`` and
+``route.spef``, the same probe, run at 08:25) the scan mode meets it::
+
+    scan mode slow (SPEF): from scan_en setup 67.54 ps, hold 185.10 ps; every endpoint setup 67.54 ps, hold 18.06 ps
+    scan mode fast (SPEF): from scan_en setup 412.62 ps, hold 94.34 ps; every endpoint setup 412.62 ps, hold 8.52 ps
+
+The worst of these paths on the extraction is ``scan_out[11]`` at +67.5 ps,
+where the placement estimate gave ``scan_out[6]`` -0.53 ps, and the routed
+design before its ECO meets setup and hold in the scan mode at SS and FF.
+The change keeps the flow's stages from relying on that margin.
 
 The ECO stop
 ------------
@@ -122,8 +131,8 @@ flow view of ``3552533``) on a copy of ``rel13``'s ``route.odb`` and
 and its setup repair on the extraction started from -32.4 ps at SS
 (61 endpoints, the lane operands worst) and ended at +11.2 ps on its
 estimate (42 cells resized, 4 pin swaps, 14 slew buffers and 8 hold
-buffers, one of them at a covariance SRAM's write data). Its router then needed 40 and 36
-minutes for its first two passes over the die (2,693 and 1,051 violations
+buffers, one of them at a covariance SRAM's write data). Its router then
+needed 40 and 36 minutes for its first two passes over the die (2,693 and 1,051 violations
 left), and the run was stopped in its third pass at 08:24, before any judge
 of the round, so it gives no figure of the scan mode.
 

@@ -47,8 +47,8 @@ setup and hold checks by 10% and time `scan_en` switching in the scan mode
 `scan_en` through a chain's `scan_out` gate to its port has 940 ps, and the
 flow's own view had bounded it by a whole shift cycle, so no stage repaired
 it: on the global-route database of build `rel13` (commit `cc748ce`) it
-reads -0.53 ps with estimated wires. Since `3552533` the flow's view gives
-that path the tester's budget. Build `rel13` started before that change, and
+reads -0.53 ps with estimated wires, and +67.5 ps on the routed extraction.
+Since `3552533` the flow's view gives that path the tester's budget. Build `rel13` started before that change, and
 it stopped in the ECO on a clock net whose bracketed name the ECO's clock
 split could not find in the database (fixed in `141fae2`). No layout with
 these changes is signed off yet (record *Build of the port mends: an ECO
