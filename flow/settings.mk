@@ -6,7 +6,11 @@ LANES ?= 2
 RTL_FILES ?= $(sort $(wildcard $(ROOT)/rtl/*.sv))
 FUNC_SDC ?= $(ROOT)/constraints/kiska_irc_func.sdc
 SHIFT_SDC ?= $(ROOT)/constraints/kiska_irc_shift.sdc
-THREADS := 8
+# Thread count of every OpenROAD stage, pinned so that a build repeats
+# exactly. 14 of the machine's 15 cores: a build runs alone, and detailed
+# routing, the longest stage, scales with threads (8 threads took 8,100 s
+# in build rel13 on a 2.0 GHz host).
+THREADS := 14
 
 # Platform
 PLATFORM_DIR := /opt/orfs/flow/platforms/asap7

@@ -372,7 +372,8 @@ of slew at SS and fails on any slew or capacitance miss. `make model` also runs 
 targets: `make place` (or any stage: synth, floorplan, pdn, scan, gpl, stitch,
 place, cts, grt, route, eco, flops, final, gds, timing, handoff), `make images` for
 the layout and congestion pictures, and `make cases` to rebuild the model's
-data sets. The flow runs with 8 threads. `build/` may be a link to a cache
+data sets. The flow runs with 14 threads (`THREADS` in `flow/settings.mk`), and
+a build should have the machine to itself. `build/` may be a link to a cache
 folder; every result is rebuilt from the committed files. Another build
 folder can be judged with `signoff run signoff/kiska_irc.toml -D
 build=build/NAME`.
