@@ -430,4 +430,16 @@ R4                           the clock report's SRAM rows fail on a slew over th
                              SRAM), and the clock report in its ``make signoff``
                              passed with the six SRAM clock pins at 18.9 to 19.8 ps
                              at TT
+P1, P2, P3                   bench run ``port_rules`` passes on the RTL of commit
+                             ``829164a`` (sign-off run with ``--only
+                             lock,design,bench,coverage,mutants`` at ``7668826``:
+                             bench 16 of 16, coverage 8 of 8, mutants 2 of 2). On the
+                             RTL before it (``c364532``) each of its checks fails at
+                             seeds 1 to 8: group 12 is sent though none is expected
+                             and ``DROPPED`` reads 0 (P1), ``res_tready`` and
+                             ``inv_tvalid`` are high at edge 2 of ``rst_n`` low (P2),
+                             and ``STATUS`` reads 0 before the configuration is
+                             acknowledged (P3); bench runs ``resets_traffic``,
+                             ``resets_alone`` and ``resets_both`` fail there on P2 as
+                             well
 ============================ ==========================================================
