@@ -339,35 +339,43 @@ It runs the model's tests, then `signoff run signoff/kiska_irc.toml --only
 lock,design,bench,coverage,mutants` beside the flow through placement (`make
 place`), and after both the early sign-off run on the placed database and the
 floorplan and scan checks (`flow/check_floorplan.py`, `flow/check_scan.py`).
-The last CI run took 1,473 s. The flow through placement takes about 1,200 s of
-that (global placement alone about 890 s), and the function sign-off runs
-beside it, so CI can't come down to 20 minutes without leaving out the placed
-database that the early sign-off and the floorplan and scan checks judge.
+CI took 1,977 s on commit `5dd532e` (8 threads). The flow through placement
+takes most of that (global placement alone 1,522 s with 8 threads on a 2.0 GHz
+host, in build `rel13`), and the function sign-off runs beside it, so CI
+can't come down to 20 minutes without leaving out the placed database that
+the early sign-off and the floorplan and scan checks judge.
 
 `make signoff` builds every stage to the GDS and the hand-off views, runs the
 whole `signoff run signoff/kiska_irc.toml`, and then the project's own scripts
 (`scripts/signoff/signoff.mk`): the four-state reset check in Icarus on the
 RTL and the final netlist, the scan shift through all 16 chains of the routed
 database, the check of the scan mode's hold exceptions on the final netlist
-(each crossing capture a scan flip-flop on `scan_en`), the SLVT share by stage, the register-file report, and the clock
-report with insertion delay and skew for each group of sinks.
-The clock report also gives each SRAM clock pin's slew at TT against 60 ps
-and its lead on the launching registers at SS, TT and FF, and compares the
-`clk` mean with release 1.0's. The clock-tree, global-route and ECO stages
-add to their summaries the hold buffers counted by the pin that each chain
-ends at (`flow/scripts/hold_buffers.py`), and the clock-tree stage checks
-the re-ordered scan chains. Since commit `2e915fe` (after release 1.1) the
-global-route stage first balances the register tree on a global route in a
-session of its own (`flow/grt_balance.tcl`, `GRT_BALANCE`). With
-`GRT_BALANCE_FRESH` (off by default) it judges each pass on a fresh route. Since `3f19309` the ECO judges each
-round's result again in each mode at each corner, one view a session
-(`flow/eco_judge.tcl`), buffers the hold endpoints under 3 ps there in its
-next round, and fails if any remain. Since `01d1643` a stage `flops`
-after the ECO swaps the LVT scan flops with setup to spare to RVT of the
-same footprint, one view a session (`flow/flops.tcl`, `FLOPS_ENABLE`), and
-since `328c4e2` swaps back each whose output net then has a pin over 288 ps
-of slew at SS and fails on any slew or capacitance miss. `make model` also runs the tests of that count
-(`tests/flow`) and of the clock report's SRAM rows (`tests/clock`).
+(each crossing capture a scan flip-flop on `scan_en`), the SLVT share by
+stage, the register-file report, and the clock report with insertion delay
+and skew for each group of sinks. The clock report also gives each SRAM clock
+pin's slew at TT against 60 ps and its lead on the launching registers at SS,
+TT and FF, and compares the `clk` mean with release 1.0's.
+
+Within the flow:
+
+- the clock-tree stage re-orders the scan chains by clock leaf and checks
+  them, and the clock-tree, global-route and ECO stages add to their
+  summaries the hold buffers counted by the pin that each chain ends at
+  (`flow/scripts/hold_buffers.py`);
+- the global-route stage first balances the register tree on a global route
+  in a session of its own (`flow/grt_balance.tcl`, `GRT_BALANCE`); with
+  `GRT_BALANCE_FRESH`, off by default, it judges each pass on a fresh route;
+- the ECO splits clock nets with a pin over its slew limit, judges each
+  round's result in each mode at each corner, one view a session
+  (`flow/eco_judge.tcl`), buffers the hold endpoints under 3 ps there in its
+  next round, and fails if any remain;
+- the stage `flops` after the ECO swaps the LVT scan flops with setup to
+  spare to RVT of the same footprint, one view a session (`flow/flops.tcl`,
+  `FLOPS_ENABLE`), swaps back each whose output net then has a pin over
+  288 ps of slew at SS, and fails on any slew or capacitance miss.
+
+`make model` also runs the tests of the hold-buffer count (`tests/flow`) and
+of the clock report's SRAM rows (`tests/clock`).
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`. Other
 targets: `make place` (or any stage: synth, floorplan, pdn, scan, gpl, stitch,
 place, cts, grt, route, eco, flops, final, gds, timing, handoff), `make images` for
