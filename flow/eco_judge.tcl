@@ -11,8 +11,12 @@
 #
 # Writes eco_round<N>_endpoints_<VIEW>.txt: each hold endpoint under
 # ECO_ENDPOINT_HOLD_MARGIN_PS, as "pin slack_ps", and its summary line. The
-# next round buffers them (eco.tcl). A setup miss here stops the stage,
-# since the rounds repair setup on the two-corner timing.
+# next round buffers them (eco.tcl). A setup miss here stops the stage when
+# JUDGE_SETUP is 1: the round's own two-corner timing found setup met, or no
+# round follows, so no round would repair it. After a round that repaired
+# (JUDGE_SETUP 0) the next round times the same extraction and repairs what
+# is left: build rel14's first round repaired to +10.3 ps on its estimate and
+# its routes read -4.4 ps at SS here, where the stage used to stop.
 source $::env(FLOW_DIR)/single_corner.tcl
 source $::env(FLOW_DIR)/report.tcl
 
@@ -40,5 +44,11 @@ close $channel
 puts [format "eco judge %s round %d: setup WNS %.1f ps, hold WNS %.1f ps, %d hold endpoints under %s ps" \
   $::env(VIEW) $round $setup $hold [llength $lines] $margin]
 if {$setup < 0} {
-  stage_fail [format "eco judge %s: setup misses by %.1f ps in a session of its own" $::env(VIEW) $setup]
+  if {![info exists ::env(JUDGE_SETUP)] || $::env(JUDGE_SETUP) ni {0 1}} {
+    stage_fail "eco judge $::env(VIEW): JUDGE_SETUP must be 0 or 1"
+  }
+  if {$::env(JUDGE_SETUP)} {
+    stage_fail [format "eco judge %s: setup misses by %.1f ps in a session of its own" $::env(VIEW) $setup]
+  }
+  puts [format "eco judge %s round %d: setup misses by %.1f ps, left to the next round" $::env(VIEW) $round $setup]
 }

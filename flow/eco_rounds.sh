@@ -23,7 +23,7 @@ judge() {
   for mode in $FINAL_MODES; do
     for corner in $FINAL_CORNERS; do
       view=${mode}_$corner
-      VIEW=$view ECO_ROUND=$round "$@" "$FLOW_DIR/eco_judge.tcl" \
+      VIEW=$view ECO_ROUND=$round JUDGE_SETUP=$judge_setup "$@" "$FLOW_DIR/eco_judge.tcl" \
         > "$reports/eco_round${round}_judge_$view.log" 2>&1 &
       pids+=($!)
     done
@@ -56,6 +56,12 @@ for round in $(seq 1 "$last"); do
     "eco round $round: off"|"eco round $round: missed after"*) break ;;
     *) echo "eco_rounds: unknown outcome of round $round: $outcome" >&2; exit 1 ;;
   esac
+  # Setup must meet in every view once the round found it met or no round
+  # follows; after a repair the next round repairs what the views miss
+  judge_setup=0
+  if [[ $outcome == "eco round $round: met" || $round -eq $last ]]; then
+    judge_setup=1
+  fi
   judge "$round" "$@"
   endpoints=$reports/eco_round${round}_endpoints.txt
   count=$(wc -l < "$endpoints")
