@@ -106,6 +106,11 @@ rel13        cc748ce    clock tree -7.2         -0.07         +2.1   --       --
 rel13        cc748ce    global rt. +6.1         0             +12.0  0        --    76,792 cells      2026-12-26_build_1_3.rst
 rel13        cc748ce    routed     -32.4        --            --     0        0     76,792 cells      2026-12-26_build_1_3.rst (8,100 s; ECO stopped)
 place13      3552533    placement  +19.9        0             --     --       --    50.6% of core     2026-12-26_build_1_3.rst (flow view with the scan_out budget)
+rel14        ef635a5    placement  +19.9        0             --     --       --    50.6% of core     2026-12-26_build_1_4.rst (14 threads; equal to rel13)
+rel14        ef635a5    clock tree -7.2         -0.07         +2.1   --       --    76,322 cells      2026-12-26_build_1_4.rst
+rel14        ef635a5    global rt. +9.2         0             +12.1  0        --    76,781 cells      2026-12-26_build_1_4.rst
+rel14        ef635a5    routed     -35.4        -0.20         -0.3   --       0     76,781 cells      2026-12-26_build_1_4.rst (4,775 s at 14 threads)
+rel14        ef635a5    eco        -4.4         --            +6.5   --       0     76,796 cells      2026-12-26_build_1_4.rst (round 1; the judge stopped the stage)
 ============ ========== ========== ============ ============= ====== ======== ===== ================= =========================================
 
 The die of run ``lead_l2`` is 382.8 x 99.1 um (core 378.4 x 94.8 um, 35,864 um2)
