@@ -112,5 +112,43 @@ scripts on it, 14 threads, from 12:46.
 
 Round 2 read the round-1 extraction at -4.4 ps of setup at SS (17 endpoints,
 TNS -15.9 ps, the lane operands worst), with one net to buffer for slew,
-and repaired it to +10.1 ps on its estimate (23 cells resized, one pin swap);
-15 nets were routed again.
+and repaired it to +10.1 ps on its estimate (23 cells resized, 22 of them to
+another threshold voltage, one pin swap); 15 nets were changed. The router
+then stopped at 12:55, at the start of its first pass::
+
+    [ERROR DRT-1231] Pin u_solver/u_register_file/g_entry\[17\].value\[10\]_reg/SE does not have access point
+    Error: eco.tcl, 267 DRT-1231
+
+What was read after the stop, on a database that a copy of ``eco.tcl``
+wrote just before routing in a second run of round 2 (the same repair
+figures):
+
+- The flop (``SDFHx1_ASAP7_75t_L``, MX, at x 54.648 um, y 26.730 um) and
+  the 22 cells within 1.5 um of it in x and 0.3 um in y have the same
+  masters, orientations and places as in the round-1 database, whose routing
+  had passed.
+- None of the flop's nets is among the 78 nets without wires that the
+  router was to connect (the round-1 database has none; the stage counted
+  15 changed nets, and the others belong to the resized cells). The flop's ``SE`` net,
+  ``scan_enable_net_0_36910362`` (19 pins), keeps its wires.
+- The router's pin access reads ``#stdCellPinNoAp = 0`` on 612 unique
+  instances, as in round 1 (609). So the pin has access points in its
+  unique instance, and the miss comes from the access pattern chosen for
+  the instance in its row, which a change elsewhere in the same row can
+  alter.
+
+The cause is not proven and the stage has no remedy for it yet. The
+database before routing is kept in the cache beside the run
+(``eco_round2_prerouting.odb``), where the stop repeats within about five
+minutes of starting the router.
+
+Development run eco14b
+----------------------
+
+Round 1 of ``rel14`` ended at +10.3 ps on its estimate and its routes read
+-4.4 ps: the estimate of the touched nets was 14.7 ps optimistic. Run
+``eco14b`` repeats the ECO on a copy of ``rel14``'s ``route.odb`` and
+``route.spef`` with a setup margin of 25 ps in place of 10
+(``ECO_SETUP_MARGIN_PS=25`` on the command line, ``768471c``), to learn
+whether one repair round then meets setup on its routes, which would leave
+the second round, and its router, out. It started at 13:23.
