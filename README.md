@@ -28,31 +28,34 @@ it through global routing in this way and gave `runG`'s figures (82,558
 cells and 8,317 hold buffers after the tree, 83,501 cells after global
 routing). Release 1.1 is built the same way from `962b0e3`.
 
-Commits after `962b0e3` are not released. Two builds of release 1.2 from
-clean clones failed sign-off (section *Release 1.2 builds: not signed off*
-below): `b3eed33` (run `rel12`) by 0.2 ps of hold at SS, and `d607006` (run
-`rel12c`) on the slew limit at SS, 84 pins at up to 349.5 ps against 320.
-The main line holds the fix of the second (`328c4e2`). Development run
-`vt2_dev` gave `SIGNOFF PASS kiska_irc: 29 passed` on `rel12c`'s own ECO
-database with it.
+Commits after `962b0e3` are not released, and no layout of the main line
+is signed off. Against release 1.1 the main line holds:
 
-The main line also holds three RTL changes at the ports (`829164a`), which
-release 1.1 lacks. A symbol-0 group taken after the symbol-0 lifetime has
-ended is no longer stored, `res_tready` and `inv_tvalid` are low from the
-second edge of a core reset, and `STATUS` no longer reads 0 for one read at
-the end of a core reset. Bench run `port_rules` fails on each of the three
-in release 1.1's RTL. The constraints of the main line derate the SRAMs'
-setup and hold checks by 10% and time `scan_en` switching in the scan mode
-(`f75f388`), which release 1.1's did not. In the scan mode the path from
-`scan_en` through a chain's `scan_out` gate to its port has 940 ps, and the
-flow's own view had bounded it by a whole shift cycle, so no stage repaired
-it: on the global-route database of build `rel13` (commit `cc748ce`) it
-reads -0.53 ps with estimated wires, and +67.5 ps on the routed extraction.
-Since `3552533` the flow's view gives that path the tester's budget. Build `rel13` started before that change, and
-it stopped in the ECO on a clock net whose bracketed name the ECO's clock
-split could not find in the database (fixed in `141fae2`). No layout with
-these changes is signed off yet (record *Build of the port mends: an ECO
-stop and the scan mode's scan_out*).
+- three RTL changes at the ports (`829164a`): a symbol-0 group taken after
+  the symbol-0 lifetime has ended is no longer stored, `res_tready` and
+  `inv_tvalid` are low from the second edge of a core reset, and `STATUS`
+  no longer reads 0 for one read at the end of a core reset. Bench run
+  `port_rules` fails on each of the three in release 1.1's RTL;
+- constraints that derate the SRAMs' setup and hold checks by 10% and time
+  `scan_en` switching 2.0 ns into the tester's cycle in the scan mode
+  (`f75f388`), and a flow view that gives the path from `scan_en` through a
+  chain's `scan_out` gate its 940 ps (`3552533`);
+- the flow of the release 1.2 builds with the flop stage's slew fix
+  (`328c4e2`), the ECO's clock split through the pin (`141fae2`), the ECO
+  judge's setup rule (`768471c`) and 14 threads (`ef635a5`).
+
+Builds of it from clean clones have not signed off. Release 1.2's builds
+`rel12` (`b3eed33`) and `rel12c` (`d607006`) failed sign-off on one hold
+path and on slew, and the main line holds both fixes (section *Release 1.2
+builds: not signed off*). Build `rel13` (`cc748ce`) stopped in the ECO on a
+bracketed clock net name. Build `rel14` (`ef635a5`) routed with 0
+violations and stopped after the ECO's first round, whose judge failed a
+setup miss of 4.4 ps at SS that the next round was there to repair; with
+that rule mended, development run `eco14` stopped in the second round's
+router (`DRT-1231`, no access point for one flop's `SE` pin), whose cause is
+open. Records *Build of the port mends: an ECO stop and the scan mode's
+scan_out* and *Build rel14: 14 threads, and an ECO judge that stopped too
+soon*.
 
 The register-tree balance judged on fresh global routes (`GRT_BALANCE_FRESH`)
 and, off by default too, three power levers, a larger tap for the SRAMs that
