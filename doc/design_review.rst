@@ -442,4 +442,22 @@ P1, P2, P3                   bench run ``port_rules`` passes on the RTL of commi
                              acknowledged (P3); bench runs ``resets_traffic``,
                              ``resets_alone`` and ``resets_both`` fail there on P2 as
                              well
+C1                           in a two-cell OpenSTA trial the SRAM input reports 55.00
+                             ps of library hold time and -55.00 ps of setup time with
+                             the ``-cell_check`` derate, 50.00 without it; the early
+                             sign-off on run ``rel13``'s placement passes (``sdc`` 21
+                             of 21, ``constrained`` 19 of 19, ``exceptions`` 3 of 3).
+                             No sign-off run has judged a routed layout with it: run
+                             ``rel14``'s ECO judges its first round, in views that
+                             carry the derate, at hold +6.5 ps at FF and setup -4.4
+                             ps at SS over every endpoint, and stopped there
+C2                           the shift-exception check reads both capture lists and
+                             fails on an SDC with one. On run ``rel13``'s routed
+                             extraction (``flow/probes/scan_mode_timing.tcl``, before
+                             the ECO) the scan mode reads +67.5 ps of setup from
+                             ``scan_en`` at SS and +8.5 ps of hold over every endpoint
+                             at FF; run ``rel14``'s ECO judges read its first round in
+                             the scan mode at setup +57.9 ps and hold +11.6 ps at SS,
+                             setup +415.6 ps and hold +6.5 ps at FF. No sign-off run
+                             has judged a routed layout with it
 ============================ ==========================================================
