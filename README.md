@@ -274,14 +274,22 @@ flops: LVT to RVT after the ECO*):
 
 ## Open items and limits
 
-Nothing is open against the specification. Release 1.1 misses four of its
-own targets (`clk` spread and mean, SRAM-input hold buffers, power), listed
-with what was tried in the release 1.1 section above. What the figures rest
-on:
+Release 1.1 has three faults at its ports against *Kiska-IRC interface*
+and the specification (findings P1 to P3 of *Kiska-IRC design review*): a
+stale symbol-0 group can merge with a much later symbol 1, `res_tready` and
+`inv_tvalid` stay high for four edges after `rst_n` falls, and `STATUS` can
+read 0 for one read at the end of a core reset. Its sign-off checked the SRAM
+inputs against the typical view's 50 ps without the derate, and timed
+`scan_en` switching in no view (C1, C2). The main line mends all five, in
+no signed-off layout yet. Release 1.1 also misses four of its own targets
+(`clk` spread and mean, SRAM-input hold buffers, power), listed with what
+was tried in the release 1.1 section above. What the figures rest on:
 
 - The SRAMs have a typical timing view only, used at every corner with a
-  10% derate, so their paths and their 39.98 mW are estimates. The kit has
-  one extraction deck, so SS and FF share parasitics.
+  10% derate (on their delays in release 1.1, and on their setup and hold
+  checks as well on the main line), so their paths and their 39.98 mW are
+  estimates. The kit has one extraction deck, so SS and FF share
+  parasitics.
 - The DRC deck ran on 78 of the die's 390 windows, the windows that sign-off
   draws; the others were not run.
 - One control mutant survives: the covariance store's read capture on
