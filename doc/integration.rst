@@ -17,8 +17,30 @@ on it. Release 1.0 (commit ``655f083``) is run ``runG`` with sign-off run
 changes the clock interface: the ``clk`` insertion delay that the top must
 match is 6.5 ps longer at SS and 7.2 ps longer at FF (section Clocks).
 
-Hand-off views
-==============
+Known faults of release 1.1
+===========================
+
+Release 1.1 does not meet *Kiska-IRC interface* and the block specification
+in three places, each mended
+in the RTL of the main line (*Kiska-IRC block specification*, section RTL
+freeze), which no signed-off layout holds yet:
+
+- ``res_tready`` and ``inv_tvalid`` stay high for four ``clk`` edges after
+  ``rst_n`` falls, so a vector or a weight beat can move while the block
+  resets and is then lost. A top that drives ``rst_n`` should hold
+  ``res_tvalid`` low and ``inv_tready`` low from the cycle it lowers
+  ``rst_n``.
+- ``STATUS`` can read 0 for one read at the end of a core reset, before the
+  configuration is resent and acknowledged. Software that polls ``STATUS``
+  after a reset should read 0 twice in a row.
+- A symbol-0 group taken after its lifetime has ended (only after an egress
+  stall longer than the lifetime) stays stored, so a symbol 1 arriving much
+  later merges with it.
+
+Release 1.1's sign-off also checked the SRAM inputs against 50 ps of setup
+and hold, without the 10% derate of their typical-only view, and timed no
+path from ``scan_en`` switching.
+
 
 ``make handoff`` writes the views from the final database into one folder
 (``build/handoff`` unless ``HANDOFF`` names another) and checks them. None of
