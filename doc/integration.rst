@@ -21,9 +21,8 @@ Known faults of release 1.1
 ===========================
 
 Release 1.1 does not meet *Kiska-IRC interface* and the block specification
-in three places, each mended
-in the RTL of the main line (*Kiska-IRC block specification*, section RTL
-freeze), which no signed-off layout holds yet:
+in three places, each mended in the RTL of the main line (*Kiska-IRC block
+specification*, section RTL freeze), which no signed-off layout holds yet:
 
 - ``res_tready`` and ``inv_tvalid`` stay high for four ``clk`` edges after
   ``rst_n`` falls, so a vector or a weight beat can move while the block
