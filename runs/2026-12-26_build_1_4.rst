@@ -152,3 +152,21 @@ Round 1 of ``rel14`` ended at +10.3 ps on its estimate and its routes read
 (``ECO_SETUP_MARGIN_PS=25`` on the command line, ``768471c``), to learn
 whether one repair round then meets setup on its routes, which would leave
 the second round, and its router, out. It started at 13:23.
+
+Its first round resized 207 cells (190 to another threshold voltage, 17
+larger), swapped 5 pin pairs, buffered 11 nets for slew and added 3 hold
+buffers, and ended at +19.1 ps on its estimate with 3 endpoints still under
+the margin. It routed 170 nets again in six passes (4,215, 1,980, 16, 9, 9 and 0
+violations). Its judges read::
+
+    eco judge func_fast round 1: setup WNS 242.8 ps, hold WNS 5.2 ps, 0 hold endpoints under 3 ps
+    eco judge func_slow round 1: setup WNS -2.0 ps, hold WNS 12.8 ps, 0 hold endpoints under 3 ps
+    eco judge func_slow round 1: setup misses by -2.0 ps, left to the next round
+    eco judge shift_fast round 1: setup WNS 415.6 ps, hold WNS 5.2 ps, 0 hold endpoints under 3 ps
+    eco judge shift_slow round 1: setup WNS 57.9 ps, hold WNS 12.8 ps, 0 hold endpoints under 3 ps
+
+The wider margin bought 2.4 ps on the routes for 162 more resized cells:
+the estimate was 21.1 ps optimistic this time against 14.7 ps. A wider
+margin alone does not make one round enough. The estimate of the touched
+nets is what misleads the rounds, and the judge's new rule passed the miss
+on to round 2 as it should.

@@ -111,6 +111,8 @@ rel14        ef635a5    clock tree -7.2         -0.07         +2.1   --       --
 rel14        ef635a5    global rt. +9.2         0             +12.1  0        --    76,781 cells      2026-12-26_build_1_4.rst
 rel14        ef635a5    routed     -35.4        -0.20         -0.3   --       0     76,781 cells      2026-12-26_build_1_4.rst (4,775 s at 14 threads)
 rel14        ef635a5    eco        -4.4         --            +6.5   --       0     76,796 cells      2026-12-26_build_1_4.rst (round 1; the judge stopped the stage)
+eco14        768471c    eco        --           --            --     --       --    --                2026-12-26_build_1_4.rst (round 2 from rel14's round 1; stopped in the router, DRT-1231)
+eco14b       768471c    eco        -2.0         --            +5.2   --       0     --                2026-12-26_build_1_4.rst (round 1 with a 25 ps setup margin: +19.1 ps estimated)
 ============ ========== ========== ============ ============= ====== ======== ===== ================= =========================================
 
 The die of run ``lead_l2`` is 382.8 x 99.1 um (core 378.4 x 94.8 um, 35,864 um2)
