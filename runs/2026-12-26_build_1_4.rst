@@ -137,7 +137,8 @@ figures):
   the instance in its row, which a change elsewhere in the same row can
   alter.
 
-The cause is not proven and the stage has no remedy for it yet. The
+The cause is not proven and the stage has no remedy for it yet (see also
+run ``eco14b`` below). The
 database before routing is kept in the cache beside the run
 (``eco_round2_prerouting.odb``), where the stop repeats within about five
 minutes of starting the router.
@@ -170,3 +171,14 @@ the estimate was 21.1 ps optimistic this time against 14.7 ps. A wider
 margin alone does not make one round enough. The estimate of the touched
 nets is what misleads the rounds, and the judge's new rule passed the miss
 on to round 2 as it should.
+
+Its round 2 read 7.7% of slew margin left, changed 33 nets, and its router
+stopped on the same pin as ``eco14``'s::
+
+    [ERROR DRT-1231] Pin u_solver/u_register_file/g_entry\[17\].value\[10\]_reg/SE does not have access point
+
+So the stop is not tied to one round's changes: in both runs the first
+round, which starts from the route stage's database, routes, and the second,
+which starts from the database that the first round wrote after its own
+routing, stops on this pin. What the round's database holds for that pin's
+access, against the route stage's, has not been read.
