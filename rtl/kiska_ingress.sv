@@ -32,6 +32,7 @@ module kiska_ingress (
   output logic         partial,
   output logic         quiet_64,
   output logic         symbol0_seen,
+  output logic         symbol0_buffer,
   output logic         drop_valid,
   output logic [5:0]   drop_number,
   output logic         drop_symbol
@@ -296,6 +297,13 @@ module kiska_ingress (
     end
     else begin
       symbol0_seen <= vector_valid && !vector_tags[6];
+    end
+  end
+
+  // The buffer that the symbol-0 vector went to
+  always_ff @(posedge clk) begin
+    if (vector_valid) begin
+      symbol0_buffer <= write_buffer;
     end
   end
 

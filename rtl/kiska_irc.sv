@@ -113,6 +113,7 @@ module kiska_irc #(
   logic         partial;
   logic         quiet_64;
   logic         symbol0_seen;
+  logic         symbol0_buffer;
   logic         drop_valid;
   logic [5:0]   drop_number;
   logic         drop_symbol;
@@ -143,6 +144,7 @@ module kiska_irc #(
     .partial        (partial),
     .quiet_64       (quiet_64),
     .symbol0_seen   (symbol0_seen),
+    .symbol0_buffer (symbol0_buffer),
     .drop_valid     (drop_valid),
     .drop_number    (drop_number),
     .drop_symbol    (drop_symbol)
@@ -184,6 +186,7 @@ module kiska_irc #(
     .partial       (partial),
     .quiet_64      (quiet_64),
     .symbol0_seen  (symbol0_seen),
+    .symbol0_buffer (symbol0_buffer),
     .drop_valid    (drop_valid),
     .drop_number   (drop_number),
     .drop_symbol   (drop_symbol),

@@ -18,6 +18,7 @@ module kiska_scheduler (
   input  logic        partial,
   input  logic        quiet_64,
   input  logic        symbol0_seen,
+  input  logic        symbol0_buffer,
   input  logic        drop_valid,
   input  logic [5:0]  drop_number,
   input  logic        drop_symbol,
@@ -179,27 +180,31 @@ module kiska_scheduler (
   end
 
   // Symbol-0 lifetime
-  // Once the count ends, the lifetime stays over until the next accepted
-  // symbol-0 vector, so a symbol-0 job taken in that time leaves its group
-  // empty as well as the groups stored when the count ended.
+  // When the count ends, the groups stored then become empty, and both group
+  // buffers are marked. A buffer's mark goes when a symbol-0 vector is written
+  // into it, so a complete symbol-0 group that was in a marked buffer when the
+  // count ended, waiting for the lanes or under Schedule rule 4, leaves its
+  // group empty when its job is taken, whatever arrives in between.
   logic [19:0] lifetime_cycles;
   logic        lifetime_armed;
   logic        lifetime_count_end;
-  logic        lifetime_over;
-  logic        lifetime_end;
+  logic [1:0]  lifetime_stale;
+  logic        stale_take;
 
   assign lifetime_count_end = lifetime_armed && cfg_lifetime != 8'd0 && lifetime_cycles[19:12] >= cfg_lifetime;
-  assign lifetime_end = lifetime_count_end || lifetime_over;
+  assign stale_take = group_take && !job_symbol && lifetime_stale[job_buffer];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      lifetime_over <= 1'b0;
-    end
-    else if (symbol0_seen) begin
-      lifetime_over <= 1'b0;
-    end
-    else if (lifetime_count_end) begin
-      lifetime_over <= 1'b1;
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_stale
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        lifetime_stale[buffer] <= 1'b0;
+      end
+      else if (symbol0_seen && symbol0_buffer == 1'(buffer)) begin
+        lifetime_stale[buffer] <= 1'b0;
+      end
+      else if (lifetime_count_end) begin
+        lifetime_stale[buffer] <= 1'b1;
+      end
     end
   end
 
@@ -254,7 +259,8 @@ module kiska_scheduler (
     group_state_t state_next;
     logic         clear_stored;
 
-    assign clear_stored = malformed_clear[group] || lifetime_end;
+    assign clear_stored = malformed_clear[group] || lifetime_count_end
+                          || (stale_take && job_number == 6'(group));
 
     always_comb begin
       state_next = group_state[group];
