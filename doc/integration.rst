@@ -40,6 +40,8 @@ Release 1.1's sign-off also checked the SRAM inputs against 50 ps of setup
 and hold, without the 10% derate of their typical-only view, and timed no
 path from ``scan_en`` switching.
 
+Hand-off views
+==============
 
 ``make handoff`` writes the views from the final database into one folder
 (``build/handoff`` unless ``HANDOFF`` names another) and checks them. None of

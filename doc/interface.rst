@@ -125,7 +125,10 @@ Bits not listed read as zero and ignore writes.
   the data phase of the read. A symbol-1 group dropped for the state of its
   group is judged in arrival order. Its event is its last vector or, if later,
   the moment the complete group received before it is taken or dropped. Both
-  read 0 while the core is in reset.
+  read 0 while the core is in reset. After ``hresetn``, a read whose data
+  phase starts within 3 ``hclk`` and 4 ``clk`` cycles of the first ``hclk``
+  edge that samples ``hresetn`` high may show the values from before the
+  reset.
 
 Responses
 ---------
