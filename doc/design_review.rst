@@ -293,8 +293,9 @@ claim, each with the input that showed it.
        sent 24,576 cycles later merged with it. The same held for a symbol 0
        waiting under Schedule rule 4.
      - high
-     - The lifetime stays over until the next accepted symbol-0 vector, and
-       a symbol-0 job taken in that time leaves its group empty.
+     - The end of the lifetime marks both group buffers, a buffer's mark is
+       cleared when a symbol-0 vector is written into it, and a symbol-0 job
+       taken from a marked buffer leaves its group empty.
      - bench run ``port_rules`` (both cases, dropped and counted)
    * - P2
      - ``res_tready`` and ``inv_tvalid`` stayed high for four edges after
@@ -314,6 +315,17 @@ claim, each with the input that showed it.
        stays high until the resent word is acknowledged.
      - bench run ``port_rules`` (back-to-back reads through eight resets at
        eight ``hclk`` phases)
+   * - P4
+     - P1's first fix held the end of the lifetime only until the next
+       accepted symbol-0 vector of any group. A symbol 0 of group 12 that was
+       complete when the count ended, and whose job was taken after group 0's
+       symbol 0 had arrived, was still stored. At ``LIFETIME`` 2 its symbol 1,
+       about 14,500 cycles later, merged with it.
+     - high
+     - P1's fix as it stands. The marks are per buffer, so a symbol-0 vector
+       clears only the mark of the buffer it is written to.
+     - bench run ``port_rules`` (group 0's symbol 0 between the end and the
+       stale job)
    * - C1
      - The SRAMs' 10% derate was set on their delays only, so their setup and
        hold checks kept the typical view's 50 ps.
@@ -430,8 +442,8 @@ R4                           the clock report's SRAM rows fail on a slew over th
                              SRAM), and the clock report in its ``make signoff``
                              passed with the six SRAM clock pins at 18.9 to 19.8 ps
                              at TT
-P1, P2, P3                   bench run ``port_rules`` passes on the RTL of commit
-                             ``829164a`` (sign-off run with ``--only
+P1, P2, P3                   bench run ``port_rules``, without its P4 case, passes on
+                             the RTL of commit ``829164a`` (sign-off run with ``--only
                              lock,design,bench,coverage,mutants`` at ``7668826``:
                              bench 16 of 16, coverage 8 of 8, mutants 2 of 2). On the
                              RTL before it (``c364532``) each of its checks fails at
@@ -442,6 +454,13 @@ P1, P2, P3                   bench run ``port_rules`` passes on the RTL of commi
                              acknowledged (P3); bench runs ``resets_traffic``,
                              ``resets_alone`` and ``resets_both`` fail there on P2 as
                              well
+P4                           bench run ``port_rules`` passes on the RTL of commit
+                             ``ac59f07`` at seeds 1 and 2, with the case of a symbol 0
+                             of group 0 between the lifetime's end and group 12's
+                             stale job. On the RTL before it (``b1d7b8a``) the run
+                             fails at seed 1: group 12 is sent though none is
+                             expected, ``DROPPED`` reads 2 against 3 and ``SOLVED``
+                             9 against 8
 C1                           in a two-cell OpenSTA trial the SRAM input reports 55.00
                              ps of library hold time and -55.00 ps of setup time with
                              the ``-cell_check`` derate, 50.00 without it; the early

@@ -261,8 +261,8 @@ solve loads the group        empty
 malformed symbol 0           empty, if it was symbol 0 stored (a merged group
                              keeps its pending solve)
 symbol-0 lifetime ends       every symbol-0-stored group becomes empty
-symbol-0 job, lifetime over  empty, from the lifetime's end until the next
-                             accepted symbol-0 vector
+symbol-0 job, marked buffer  empty, if its group waited in its buffer through
+                             the lifetime's end
 core reset                   empty
 ============================ ================================================
 
@@ -278,10 +278,12 @@ The symbol-0 lifetime is counted from the last accepted symbol-0 vector, in
 units of 4,096 cycles set by ``CONFIG.LIFETIME`` (reset value 128, so
 524,288 cycles or 466 us). The same slot's symbol 1 always arrives sooner and
 the next slot's later, so stale symbol-0 sums cannot merge with a symbol 1 of
-another slot. Once the count has ended, the lifetime stays over until the next
-accepted symbol-0 vector. A symbol-0 group that was taken in that time, after
-waiting in its buffer or under Schedule rule 4, is therefore not stored either,
-and its symbol 1 is dropped. A value of 0 turns the lifetime off.
+another slot. When the count ends, both group buffers are marked, and a
+buffer's mark is cleared when a symbol-0 vector is written into it. A
+symbol-0 group that was complete in its buffer when the count ended, waiting
+for the lanes or under Schedule rule 4, is therefore not stored when its job
+is taken, whatever arrives in between, and its symbol 1 is dropped. A value of
+0 turns the lifetime off.
 
 Malformed groups
 ----------------
@@ -569,9 +571,10 @@ stage of its own. From then on an RTL change needs a reason from a timing
 report, a review finding or a failing test, written in its commit message.
 
 Changes since the freeze are listed below. The first three change no port's
-behaviour. The last three mend behaviour at the ports that did not meet the
+behaviour. The last four mend behaviour at the ports that did not meet the
 interface or this specification. The testbench run ``port_rules`` fails on
-each of the three without its change, and the reset runs fail on the second.
+each of the four without its change, and the reset runs fail without the
+change to ``res_tready`` and ``inv_tvalid``.
 
 =========== ===================================== ===================================
 commit      change                                reason
@@ -595,6 +598,11 @@ commit      change                                reason
 ``829164a`` the configuration send is requested   ``STATUS`` read 0 for one read at
             through a core reset                  the end of a core reset, before
                                                   the configuration was acknowledged
+``ac59f07`` the lifetime's end marks both group   a symbol-0 group complete when the
+            buffers, and a symbol-0 job taken     count ended and taken after
+            from a marked buffer leaves its       another group's symbol-0 vector
+            group empty                           was stored, and merged with a
+                                                  symbol 1 about 14,500 cycles later
 =========== ===================================== ===================================
 
 Release

@@ -111,6 +111,7 @@ port                dir   use
 ``partial``         out   a group is partly received
 ``quiet_64``        out   ``res_tvalid`` has been low for 64 cycles or more
 ``symbol0_seen``    out   pulse: a symbol-0 vector was accepted
+``symbol0_buffer``  out   the group buffer that vector was written to
 ``drop_valid``      out   pulse: a malformed group was dropped by the ingress
 ``drop_number``     out   its group tag (6 bits, may be above 45)
 ``drop_symbol``     out   its symbol tag
@@ -131,7 +132,7 @@ Scheduler
 =================== ===== ============================================================
 port                dir   use
 =================== ===== ============================================================
-ingress ports       both  ``group_*``, ``partial``, ``quiet_64``, ``symbol0_seen``,
+ingress ports       both  ``group_*``, ``partial``, ``quiet_64``, ``symbol0_*``,
                           ``drop_*``
 ``cfg_applied``     in
 ``cfg_shift``       in

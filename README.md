@@ -31,11 +31,12 @@ routing). Release 1.1 is built the same way from `962b0e3`.
 Commits after `962b0e3` are not released, and no layout of the main line
 is signed off. Against release 1.1 the main line holds:
 
-- three RTL changes at the ports (`829164a`): a symbol-0 group taken after
-  the symbol-0 lifetime has ended is no longer stored, `res_tready` and
-  `inv_tvalid` are low from the second edge of a core reset, and `STATUS`
-  no longer reads 0 for one read at the end of a core reset. Bench run
-  `port_rules` fails on each of the three in release 1.1's RTL;
+- four RTL changes at the ports (`829164a`, `ac59f07`): a symbol-0 group
+  that waited in its buffer through the end of the symbol-0 lifetime is no
+  longer stored when its job is taken, whatever arrives in between,
+  `res_tready` and `inv_tvalid` are low from the second edge of a core
+  reset, and `STATUS` no longer reads 0 for one read at the end of a core
+  reset. Bench run `port_rules` fails on each of them in release 1.1's RTL;
 - constraints that derate the SRAMs' setup and hold checks by 10% and time
   `scan_en` switching 2.0 ns into the tester's cycle in the scan mode
   (`f75f388`), and a flow view that gives the path from `scan_en` through a
@@ -62,7 +63,7 @@ and, off by default too, three power levers, a larger tap for the SRAMs that
 lead least and the flop swap ahead of hold repair (`CTS_FLOPS_RVT`) stay in
 the flow as options.
 
-The RTL is frozen at commit `7b839c3` with the six changes listed in the
+The RTL is frozen at commit `7b839c3` with the seven changes listed in the
 specification's RTL freeze section. The outline is a core of 380.592 x
 95.310 um in a die of 384.912 x 99.630 um (38,349 um2).
 
