@@ -148,6 +148,35 @@ proc net_signatures {classes} {
   return $signatures
 }
 
+# Worker borders of a router pass, as gcell lines every size gcells from
+# offset, with the die edges
+proc worker_lines {grid_lines die_max offset size} {
+  set lines {0}
+  for {set i $offset} {$i < [llength $grid_lines]} {incr i $size} {
+    if {$i > 0} {
+      lappend lines [lindex $grid_lines $i]
+    }
+  }
+  lappend lines $die_max
+  return $lines
+}
+
+# Workers that hold a coordinate; one on a border is in both
+proc worker_spans {lines value} {
+  set last [expr {[llength $lines] - 2}]
+  set i [lsearch -integer -sorted -bisect $lines $value]
+  if {$i < 0} {
+    return 0
+  }
+  if {$i > $last} {
+    return $last
+  }
+  if {$i > 0 && [lindex $lines $i] == $value} {
+    return [list [expr {$i - 1}] $i]
+  }
+  return $i
+}
+
 set changed {}
 set missed [expr {$setup < 0 || $hold < 0 || $electrical || $clock_pins_over > 0 || [llength $endpoint_pins] > 0}]
 if {![setting ENABLE]} {
@@ -214,6 +243,108 @@ if {![setting ENABLE]} {
   file delete -force $reports/eco_round${round}_drc.rpt
   set violations 0
   if {[llength $changed] > 0} {
+    # Wires split on a pin at a worker border
+    # A net whose wire is split on one of its pins at a border of the
+    # whole-die pass's workers is routed again: the worker past the border
+    # takes the pin as its own, finds none of its access points and stops
+    # with DRT-1231. A worker that reroutes part of a wire ends it on its
+    # border, where the rest of the wire goes on; the first round left three
+    # such ends on the M2 of SDFHx1 SE and SI pins, at x = 55.86, 139.65 and
+    # 151.62 um.
+    set worker_size 7
+    set worker_offset 0
+    set gcells [$block getGCellGrid]
+    set die [$block getDieArea]
+    set xs [worker_lines [$gcells getGridX] [$die xMax] $worker_offset $worker_size]
+    set ys [worker_lines [$gcells getGridY] [$die yMax] $worker_offset $worker_size]
+    set borders {}
+    foreach line $xs {
+      dict set borders x$line 1
+    }
+    foreach line $ys {
+      dict set borders y$line 1
+    }
+    set decoder [odb::dbWireDecoder]
+    set split {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire eq "NULL"} continue
+      # Pin shapes across a border, with the workers of their access points
+      set shapes {}
+      foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        if {[worker_spans $xs [$box xMin]] eq [worker_spans $xs [$box xMax]]
+            && [worker_spans $ys [$box yMin]] eq [worker_spans $ys [$box yMax]]} continue
+        set access_points [$iterm getPrefAccessPoints]
+        if {[llength $access_points] == 0} continue
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        set cells {}
+        foreach access_point $access_points {
+          lassign [$access_point getPoint] ap_x ap_y
+          foreach column [worker_spans $xs [expr {$inst_x + $ap_x}]] {
+            foreach row [worker_spans $ys [expr {$inst_y + $ap_y}]] {
+              dict set cells $column,$row 1
+            }
+          }
+        }
+        foreach geometry [$iterm getGeometries] {
+          lassign $geometry layer rect
+          set x0 [$rect xMin]
+          set y0 [$rect yMin]
+          set x1 [$rect xMax]
+          set y1 [$rect yMax]
+          if {[worker_spans $xs $x0] ne [worker_spans $xs $x1] || [worker_spans $ys $y0] ne [worker_spans $ys $y1]} {
+            dict lappend shapes [$layer getName] [list $x0 $y0 $x1 $y1 $cells]
+          }
+        }
+      }
+      if {[dict size $shapes] == 0} continue
+      # Wire points on a border inside such a shape
+      $decoder begin $wire
+      set layer ""
+      set point {}
+      set on_pin 0
+      while {!$on_pin} {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+          set layer [[$decoder getLayer] getName]
+          continue
+        }
+        if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+          set point [lrange [$decoder getPoint] 0 1]
+        } elseif {$opcode in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+          set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+          set bottom [[$via getBottomLayer] getName]
+          set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
+        } else {
+          continue
+        }
+        if {$point eq {} || ![dict exists $shapes $layer]} continue
+        lassign $point px py
+        if {![dict exists $borders x$px] && ![dict exists $borders y$py]} continue
+        foreach shape [dict get $shapes $layer] {
+          lassign $shape x0 y0 x1 y1 cells
+          if {$px < $x0 || $px > $x1 || $py < $y0 || $py > $y1} continue
+          foreach column [worker_spans $xs $px] {
+            foreach row [worker_spans $ys $py] {
+              if {![dict exists $cells $column,$row]} {
+                set on_pin 1
+              }
+            }
+          }
+        }
+      }
+      if {$on_pin} {
+        puts "eco: [$net getName] split on a pin at ([um $px], [um $py]) on $layer, routed again"
+        odb::dbWire_destroy $wire
+        lappend split [$net getName]
+      }
+    }
+    puts "eco: [llength $split] nets split on a pin at a worker border"
+    set changed [concat $changed $split]
+
     # Only the nets without wires are routed, in one pass over the die that
     # leaves every other wire alone (ripup mode 3). The later passes rip up
     # and reroute where violations lie. The router's own schedule makes three
@@ -223,7 +354,7 @@ if {![setting ENABLE]} {
     detailed_route -single_step_dr \
       -output_drc $reports/eco_round${round}_drc.rpt \
       -verbose 1
-    drt::step_dr 7 0 3 8 0 8 0.95 3 1
+    drt::step_dr $worker_size $worker_offset 3 8 0 8 0.95 3 1
     set iteration 1
     foreach {drc_cost marker_cost fixed_cost} {8 32 16 16 32 24 32 32 80 64 64 80} {
       foreach offset {0 -1 -2 -3 -4 -5 -6} {
