@@ -244,13 +244,11 @@ if {![setting ENABLE]} {
   set violations 0
   if {[llength $changed] > 0} {
     # Wires split on a pin at a worker border
-    # A net whose wire is split on one of its pins at a border of the
-    # whole-die pass's workers is routed again: the worker past the border
-    # takes the pin as its own, finds none of its access points and stops
-    # with DRT-1231. A worker that reroutes part of a wire ends it on its
-    # border, where the rest of the wire goes on; the first round left three
-    # such ends on the M2 of SDFHx1 SE and SI pins, at x = 55.86, 139.65 and
-    # 151.62 um.
+    # A worker that reroutes part of a wire ends it on its border. Where that
+    # end lies on a pin of the net, the whole-die pass's worker past the
+    # border takes the pin as its own, finds none of its access points and
+    # stops with DRT-1231, so such nets are routed again. The repair passes,
+    # on other borders, met such ends in route.odb without stopping.
     set worker_size 7
     set worker_offset 0
     set gcells [$block getGCellGrid]

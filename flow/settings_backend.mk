@@ -87,9 +87,12 @@ DRT_END_ITERATION := 64
 # routed database (run ecoC) it took setup at SS from -34.4 to +5.4 ps and
 # hold at FF from -5.0 to +8.1 ps, with 409 nets rerouted to 0 violations.
 # Margins of 10 ps cover the 4 ps by which sign-off read that hold worse.
+# Setup takes 25 ps: the first rounds of runs rel14 and eco14b read 14.7
+# and 21.1 ps better on their estimates of the touched nets than once
+# extracted.
 ECO_ENABLE := 1
 ECO_SLVT := 1
-ECO_SETUP_MARGIN_PS := 10
+ECO_SETUP_MARGIN_PS := 25
 ECO_HOLD_MARGIN_PS := 10
 # Scan inputs come to the ECO at 12 ps or more on estimates. Their own 5 ps
 # covers the 4 ps by which sign-off read hold worse than this extraction, and
