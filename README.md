@@ -43,7 +43,9 @@ is signed off. Against release 1.1 the main line holds:
   chain's `scan_out` gate its 940 ps (`3552533`);
 - the flow of the release 1.2 builds with the flop stage's slew fix
   (`328c4e2`), the ECO's clock split through the pin (`141fae2`), the ECO
-  judge's setup rule (`768471c`) and 14 threads (`ef635a5`).
+  judge's setup rule (`768471c`), 14 threads (`ef635a5`), the ECO's routing
+  of nets split on a pin at a router worker border (`03ae60f`) and its 25 ps
+  setup margin (`2661770`).
 
 Builds of it from clean clones have not signed off. Release 1.2's builds
 `rel12` (`b3eed33`) and `rel12c` (`d607006`) failed sign-off on one hold
@@ -53,8 +55,9 @@ bracketed clock net name. Build `rel14` (`ef635a5`) routed with 0
 violations and stopped after the ECO's first round, whose judge failed a
 setup miss of 4.4 ps at SS that the next round was there to repair; with
 that rule mended, development run `eco14` stopped in the second round's
-router (`DRT-1231`, no access point for one flop's `SE` pin), whose cause is
-open. Records *Build of the port mends: an ECO stop and the scan mode's
+router (`DRT-1231`, no access point for one flop's `SE` pin). The first
+round had left that pin's net split on the pin at a border of the router's
+whole-die pass, and `03ae60f` routes such nets again. Records *Build of the port mends: an ECO stop and the scan mode's
 scan_out* and *Build rel14: 14 threads, and an ECO judge that stopped too
 soon*.
 
