@@ -95,9 +95,8 @@ reason = "request and acknowledge toggles of the configuration and status handsh
 
 [[crossing]]
 scheme = "reset"
-modes = ["func"]
 from = ["reset_pipe[3]_reg", "u_ahb_regs.ahb_reset_reg"]
-reason = "each domain's reset is seen in the other through a three-flop reset synchronizer, so that a reset of one clock alone clears the logic that the other side reads"
+reason = "each domain's reset is seen in the other through a three-flop reset synchronizer, so that a reset of one clock alone clears the logic that the other side reads; in the scan mode the tester holds both resets released"
 
 [[crossing]]
 scheme = "qualified"
