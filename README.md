@@ -383,7 +383,10 @@ Within the flow:
 - the ECO splits clock nets with a pin over its slew limit, judges each
   round's result in each mode at each corner, one view a session
   (`flow/eco_judge.tcl`), buffers the hold endpoints under 3 ps there in its
-  next round, and fails if any remain;
+  next round, and fails if any remain. Before each round's router it routes
+  again every net whose wire is split on one of its own pins at a border of
+  the router's whole-die pass, away from the pin's access points, where the
+  router would stop with `DRT-1231`;
 - the stage `flops` after the ECO swaps the LVT scan flops with setup to
   spare to RVT of the same footprint, one view a session (`flow/flops.tcl`,
   `FLOPS_ENABLE`), swaps back each whose output net then has a pin over
