@@ -113,6 +113,13 @@ rel14        ef635a5    routed     -35.4        -0.20         -0.3   --       0 
 rel14        ef635a5    eco        -4.4         --            +6.5   --       0     76,796 cells      2026-12-26_build_1_4.rst (round 1; the judge stopped the stage)
 eco14        768471c    eco        --           --            --     --       --    --                2026-12-26_build_1_4.rst (round 2 from rel14's round 1; stopped in the router, DRT-1231)
 eco14b       768471c    eco        -2.0         --            +5.2   --       0     --                2026-12-26_build_1_4.rst (round 1 with a 25 ps setup margin: +19.1 ps estimated)
+rel15        ac59f07    placement  +20.0        0             --     --       --    50.6% of core     2026-12-26_build_1_5.rst (clean clone; 74,027 cells)
+rel15        ac59f07    clock tree +8.7         0             +11.3  --       --    76,476 cells      2026-12-26_build_1_5.rst
+rel15        ac59f07    global rt. +9.9         0             +8.2   0        --    77,343 cells      2026-12-26_build_1_5.rst
+rel15        ac59f07    routed     -13.9        -0.07         +2.8   --       0     77,343 cells      2026-12-26_build_1_5.rst (5,862 s at 14 threads)
+rel15        e28c4b4    eco        -3.1         --            +6.7   --       0     77,374 cells      2026-12-26_build_1_5.rst (round 1: +25.2 ps estimated)
+rel15        e28c4b4    eco        -9.7         --            +6.7   --       0     77,376 cells      2026-12-26_build_1_5.rst (round 2: +25.2 ps estimated; 1,180 wires changed)
+dev15        f927e41    sign-off   -4.4         --            +6.5   --       0     --                2026-12-26_build_1_5.rst (stages after the ECO on rel14's round 1)
 ============ ========== ========== ============ ============= ====== ======== ===== ================= =========================================
 
 The die of run ``lead_l2`` is 382.8 x 99.1 um (core 378.4 x 94.8 um, 35,864 um2)

@@ -1,0 +1,206 @@
+===================================================================
+Build rel15: the lifetime's buffer marks, and a wire split on a pin
+===================================================================
+
+Run ``rel15`` is a clean clone beside the project with an empty ``build/``
+(a link to an empty cache folder). It built commit ``ac59f07`` (the
+scheduler's buffer marks for the symbol-0 lifetime) through detailed routing
+with ``make route``, from 15:34 (UTC). The clone was then moved to commit
+``e28c4b4``, which changes only the ECO script and its settings, the sign-off
+configuration, the bench and the documents against ``ac59f07``, and ran::
+
+    make signoff SIGNOFF_ARGS="--record --out build/signoff/whole_rel15"
+
+Every stage through routing keeps its stamp across the move (the stamps hash
+the RTL, the stage scripts, ``flow/common.tcl`` and the stage's settings,
+none of which changed), so the result is the one that a clean build of
+``e28c4b4`` makes at 14 threads.
+
+The build routed with 0 violations and stopped in the ECO, whose second
+round made setup worse (func at SS: -13.9 ps routed, -3.1 ps after round 1,
+-9.7 ps after round 2), so no layout of it is signed off. The second round
+itself routed, past the DRT-1231 stop of runs ``eco14`` and ``eco14b``.
+
+The DRT-1231 stop of the ECO's second round
+-------------------------------------------
+
+The second round of development runs ``eco14`` and ``eco14b`` stopped at the
+start of its router's whole-die pass with::
+
+    [ERROR DRT-1231] Pin u_solver/u_register_file/g_entry\[17\].value\[10\]_reg/SE does not have access point
+
+The stored access data is not the cause. For that flop, ``route.odb``,
+``eco_round1.odb`` and the second round's database before routing hold the
+same master, place (54.648, 26.730 um, MX), pin access index and preferred
+access points, and every core pin of ``route.odb`` and ``eco_round1.odb`` has
+a preferred access point.
+
+The first round's wire of the flop's scan-enable net,
+``scan_enable_net_0_36910362``, is two M2 segments that meet at (55.860,
+26.955) um. That point is a border of the whole-die pass's workers (7 gcells
+of 0.57 um from 0, so a border every 3.99 um, and 55.860 = 14 x 3.99) and
+lies on the M2 of the flop's ``SE`` pin (x 54.859 to 55.877 um), whose access
+points all lie left of it. The worker right of the border takes the segment
+end as a pin of its own and finds none of its access points in its box. In
+``route.odb`` the same net was one segment across that border, so the first
+round's repair passes split it there. A scan of every wire point on a border
+of that pass which lies on a pin of its own net, away from the pin's access
+points, finds no net in ``rel14``'s ``route.odb`` and the same three nets in
+the round-1 databases of both runs (the scan-enable nets of
+``g_entry[17]``/``[18].value[10]_reg`` and ``g_entry[21].value[25]_reg``, and
+``_00378_`` on the ``SI`` pin of ``g_entry[31].value[26]_reg``).
+
+Commit ``03ae60f`` runs that scan before each round's router and routes such
+nets again. On the kept database of ``eco14`` at 4 threads the router had
+stopped 44 s into the pass; with the three nets' wires removed it ran 5 min
+45 s into the pass with no DRT-1231, until the 12 GB cap of that probe ended
+it, which is past the worker that had stopped. The workers of the other two
+nets come later in the pass and were not reached in the probe. At the
+borders of the repair passes (offsets -2 and -5) ``route.odb`` holds 19 and
+18 such ends, and ``rel14``'s first round ran its repair passes at every
+offset on it without a stop, so only the whole-die pass's borders are
+scanned.
+
+ECO
+---
+
+The routed extraction read -13.9 ps of setup at SS (TNS -70.2 ps) and +2.8
+ps of hold at FF, with 23 clock pins on four leaf nets over 55 ps of slew
+(``rel14``: -35.4 ps, one net).
+
+Round 1 split the four clock nets, buffered 16 nets for slew, resized 183
+cells (151 to another threshold voltage, 32 larger), swapped 7 pin pairs and
+added 12 hold buffers, and ended at +25.2 ps on its estimate. The scan found
+one net of ``route.odb`` split on a pin at a border of the whole-die pass::
+
+    eco: u_solver/g_lane\[1\].u_lane/scan_enable_net_0_17510566 split on a pin at (211.470, 78.795) on M2, routed again
+
+so without ``03ae60f`` this build's first round could have stopped as
+``eco14``'s second did. Its router took four passes for the 314 nets
+(3,969, 1,578, 12 and 0 violations; 16, 19, 8 and 1 minutes, peak 34.0
+GB). The judges read::
+
+    eco judge func_slow round 1: setup WNS -3.1 ps, hold WNS 27.5 ps, 0 hold endpoints under 3 ps
+    eco judge func_slow round 1: setup misses by -3.1 ps, left to the next round
+    eco judge func_fast round 1: setup WNS 239.1 ps, hold WNS 6.7 ps, 0 hold endpoints under 3 ps
+    eco judge shift_slow round 1: setup WNS 152.3 ps, hold WNS 27.5 ps, 0 hold endpoints under 3 ps
+    eco judge shift_fast round 1: setup WNS 447.7 ps, hold WNS 6.7 ps, 0 hold endpoints under 3 ps
+
+The estimate was 28.3 ps optimistic, more than in ``rel14`` (14.7 ps) and
+``eco14b`` (21.1 ps), so the wider margin again left the miss to round 2.
+Round 2 read 3.8% of slew margin left, buffered 4 nets for slew, resized 70
+cells (64 to another threshold voltage) and swapped 2 pin pairs. Its scan
+found one more net, split by round 1's router::
+
+    eco: u_solver/g_lane\[1\].u_lane/_10718_ split on a pin at (143.640, 90.261) on M2, routed again
+
+Round 2 ended at +25.2 ps on its estimate. Its router took four passes
+for the 49 nets (1,637 violations after the whole-die pass, most of them
+shorts and end-of-line keep-outs on M2 to M4, then down to 0), and its
+judges read::
+
+    eco judge func_slow round 2: setup WNS -9.7 ps, hold WNS 27.5 ps, 0 hold endpoints under 3 ps
+    eco judge func_slow round 2: setup misses by -9.7 ps, left to the next round
+    eco judge func_fast round 2: setup WNS 238.3 ps, hold WNS 6.7 ps, 0 hold endpoints under 3 ps
+    eco judge shift_slow round 2: setup WNS 152.3 ps, hold WNS 27.5 ps, 0 hold endpoints under 3 ps
+    eco judge shift_fast round 2: setup WNS 447.7 ps, hold WNS 6.7 ps, 0 hold endpoints under 3 ps
+
+So the round made setup worse, on another endpoint: round 2 started at
+-3.1 ps on ``g_lane[1].u_lane/operand_b[29]_reg/D`` and round 3 at -9.7 ps
+on ``g_lane[0].u_lane/operand_b[24]_reg/D``. A probe that lists each net's
+wire length in the databases of the stages (``wire_lengths.tcl`` in the
+cache beside the run, not committed) shows why the rounds do not converge.
+Each round's router changes far more wires than the nets it was given:
+
+=============================== ================ ==================== ===========
+from, to                        nets given       nets whose wire      of them
+                                                 length changed       clock nets
+=============================== ================ ==================== ===========
+``route.odb``, round 1          314              2,739                107
+round 1, round 2                49               1,180                79
+=============================== ================ ==================== ===========
+
+The passes after the whole-die pass rip up every net in a violation's
+area, clock nets included, so the clock arrivals and the wires of paths
+that no repair touched move in every round, by more than the round's
+margin. The next step is an ECO router that leaves the clock nets' wires
+and the untouched nets alone; how to do that in this router has not been
+tried.
+
+Round 3 started at 20:17 from -9.7 ps, resized 9 cells and swapped 5 pin
+pairs for +25.1 ps on its estimate, and routed 41 nets. The session ended
+while its router ran, which stopped the build, so this record has no result
+of round 3, of the flop, final and hand-off stages or of sign-off for
+``rel15``. The build's cache keeps ``route.odb`` and the databases and
+extractions of rounds 1 and 2.
+
+Other changes against rel14
+---------------------------
+
+- ``ECO_SETUP_MARGIN_PS`` is 25 ps in place of 10 (``2661770``). The first
+  rounds of ``rel14`` and ``eco14b`` read 14.7 and 21.1 ps better on their
+  estimates of the touched nets than once extracted.
+- The reset crossings between ``clk`` and ``hclk`` are listed in both modes
+  (``e28c4b4``). The scan mode no longer holds ``scan_en`` at 1, so the
+  crossing check searches its functional paths and found the two reset
+  synchronizers that only the func mode listed (see run ``dev15`` below).
+
+Development run dev15
+---------------------
+
+The stages after the ECO had not run on the main line's constraints (the
+SRAM check derate and the scan mode with ``scan_en`` switching). Run
+``dev15`` ran them on a copy of ``rel14``'s first-round ECO database with the
+scripts of ``f927e41``, at 4 threads and a low priority beside ``rel15``'s
+routing, from 16:31:
+
+- The flop stage swapped 7,367 of 7,786 scan flops to RVT and then failed its
+  judge on the input's setup miss (func at SS: -4.4 ps before and after), as
+  it should. Run again with ``FLOPS_ENABLE=0``, the final, timing, hand-off
+  and GDS stages passed.
+- Its sign-off run (``-D build=...``, 4 cores) failed where the old netlist
+  meets the new RTL and bench (``rtl``: 958 registers differ, ``gatesim``:
+  ``port_rules`` on both netlists, the new case's group 12), on the input's
+  setup miss (``slack``: -4.4 ps, 7 endpoints of func at SS), and in
+  ``crossings`` on the two reset synchronizers in the scan mode, which
+  ``e28c4b4`` lists (``--only crossings`` then passed, 7 of 7). Its
+  ``routing`` check's router was ended by the kernel's memory limit, because
+  the run shared the machine with ``rel15``'s detailed routing and its
+  processes were marked to go first. Every other check that ran passed,
+  among them ``sdc``, ``constrained``, ``exceptions``, ``clocks``,
+  ``electrical``, ``corners``, ``power``, ``ir``, ``grid``, ``macros``,
+  ``drc`` and ``lvs``, and every hold view of both modes.
+
+Stages
+------
+
+Slack in ps, at SS for setup and FF for hold, from each stage's summary,
+and stage times in s:
+
+======================================= ================ =================
+figure                                  ``rel14``        ``rel15``
+======================================= ================ =================
+cells placed                            73,875           74,027
+placement setup (func, ``scan_en``      +19.9            +20.0
+switching)
+cells after the tree                    76,322           76,476
+tree stage setup / hold                 -7.2 / +2.1      +8.7 / +11.3
+hold buffers after the tree             1,602            1,609
+cells after global routing              76,781           77,343
+global-route setup / hold               +9.2 / +12.1     +9.9 / +8.2
+hold buffers at global routing          1,773            1,953
+overflow after every global route       0                0
+router violations                       0                0
+routed extraction, setup at SS          -35.4            -13.9
+global placement time                   1,311            1,272
+clock tree time                         1,227            1,137
+register balance time                   406              559
+global routing time                     971              1,318
+detailed routing time (peak)            4,775 (32.0 GB)  5,862 (32.1 GB)
+======================================= ================ =================
+
+Run ``dev15`` and the router probes of the DRT-1231 stop shared the machine
+with ``rel15``'s register balance, global routing and detailed routing, which
+slowed those stages although ``dev15`` ran at a lower priority. Detailed routing left 23,416 violations after
+iteration 0, 2,858 after 1 and 2,051 after 2, then 74, 18, 12, 8, 7, 7 and
+0.

@@ -57,9 +57,15 @@ setup miss of 4.4 ps at SS that the next round was there to repair; with
 that rule mended, development run `eco14` stopped in the second round's
 router (`DRT-1231`, no access point for one flop's `SE` pin). The first
 round had left that pin's net split on the pin at a border of the router's
-whole-die pass, and `03ae60f` routes such nets again. Records *Build of the port mends: an ECO stop and the scan mode's
-scan_out* and *Build rel14: 14 threads, and an ECO judge that stopped too
-soon*.
+whole-die pass, and `03ae60f` routes such nets again. Build `rel15`
+(`ac59f07` through routing, then `e28c4b4`) routed with 0 violations, and
+its ECO's second round routed past that stop but took setup at SS from
+-3.1 to -9.7 ps. Each round's router changes the wires of
+far more nets than it was given (2,739 for 314 in round 1, 1,180 for 49 in
+round 2, clock nets among them), so the rounds do not converge. Records
+*Build of the port mends: an ECO stop and the scan mode's scan_out*,
+*Build rel14: 14 threads, and an ECO judge that stopped too soon* and
+*Build rel15: the lifetime's buffer marks, and a wire split on a pin*.
 
 The register-tree balance judged on fresh global routes (`GRT_BALANCE_FRESH`)
 and, off by default too, three power levers, a larger tap for the SRAMs that
