@@ -151,7 +151,7 @@ Development run dev15
 The stages after the ECO had not run on the main line's constraints (the
 SRAM check derate and the scan mode with ``scan_en`` switching). Run
 ``dev15`` ran them on a copy of ``rel14``'s first-round ECO database with the
-scripts of ``f927e41``, at 4 threads and a low priority beside ``rel15``'s
+scripts of ``2661770``, at 4 threads and a low priority beside ``rel15``'s
 routing, from 16:31:
 
 - The flop stage swapped 7,367 of 7,786 scan flops to RVT and then failed its
