@@ -638,13 +638,13 @@ flop swap* give the figures and the fixes.
 
 The port changes of ``829164a`` and ``ac59f07`` and the constraints that
 derate the SRAM checks and time ``scan_en`` switching are in no signed-off
-layout yet. Three builds of them from clean checkouts stopped in the ECO:
-commit ``cc748ce`` (run ``rel13``) on a clock net name, commit ``ef635a5``
-(run ``rel14``) on its own judge after the first round and then, with the
-judge mended, in the second round's router on a pin without an access
-point, and commit ``e28c4b4`` (run ``rel15``) with setup at SS still missed
-after two rounds, because each round's router moves the wires of many
-nets that it was not given. The runs' records *Build of the port mends: an
-ECO stop and the scan mode's scan_out*, *Build rel14: 14 threads, and an
-ECO judge that stopped too soon* and *Build rel15: the lifetime's buffer
-marks, and a wire split on a pin* give the figures.
+layout yet. Three builds of them from clean checkouts stopped. Commit
+``cc748ce`` (run ``rel13``) stopped in the ECO on a clock net name, and
+commit ``ef635a5`` (run ``rel14``) on the ECO's own judge after its first
+round and then, with the judge mended, in the second round's router on a
+pin without an access point. Commit ``e28c4b4`` (run ``rel15``) met setup
+after the ECO's third round by 0.1 ps, and the flop stage after it then
+missed by 0.1 ps. The runs' records *Build of the port mends: an ECO stop
+and the scan mode's scan_out*, *Build rel14: 14 threads, and an ECO judge
+that stopped too soon* and *Build rel15: the lifetime's buffer marks, and
+a wire split on a pin* give the figures.

@@ -16,10 +16,12 @@ the RTL, the stage scripts, ``flow/common.tcl`` and the stage's settings,
 none of which changed), so the result is the one that a clean build of
 ``e28c4b4`` makes at 14 threads.
 
-The build routed with 0 violations and stopped in the ECO, whose second
-round made setup worse (func at SS: -13.9 ps routed, -3.1 ps after round 1,
--9.7 ps after round 2), so no layout of it is signed off. The second round
-itself routed, past the DRT-1231 stop of runs ``eco14`` and ``eco14b``.
+The build routed with 0 violations. Its ECO met setup only in its third
+round, at +0.1 ps at SS (func at SS: -13.9 ps routed, -3.1 ps after round 1,
+-9.7 ps after round 2, +0.1 ps after round 3), and every round routed, past
+the DRT-1231 stop of runs ``eco14`` and ``eco14b``. The flop stage after the
+ECO then took setup to -0.1 ps and stopped the build, so no layout of it is
+signed off.
 
 The DRT-1231 stop of the ECO's second round
 -------------------------------------------
@@ -123,16 +125,39 @@ round 1, round 2                49               1,180                79
 The passes after the whole-die pass rip up every net in a violation's
 area, clock nets included, so the clock arrivals and the wires of paths
 that no repair touched move in every round, by more than the round's
-margin. The next step is an ECO router that leaves the clock nets' wires
-and the untouched nets alone; how to do that in this router has not been
-tried.
+margin. An ECO router that leaves the clock nets' wires and the untouched
+nets alone would make the rounds converge; how to do that in this router
+has not been tried.
 
 Round 3 started at 20:17 from -9.7 ps, resized 9 cells and swapped 5 pin
-pairs for +25.1 ps on its estimate, and routed 41 nets. The session ended
-while its router ran, which stopped the build, so this record has no result
-of round 3, of the flop, final and hand-off stages or of sign-off for
-``rel15``. The build's cache keeps ``route.odb`` and the databases and
-extractions of rounds 1 and 2.
+pairs for +25.1 ps on its estimate, and routed 41 nets in three passes (577,
+117 and 0 violations). Its judges met setup in every view::
+
+    eco judge func_slow round 3: setup WNS 0.1 ps, hold WNS 27.5 ps, 0 hold endpoints under 3 ps
+    eco judge func_fast round 3: setup WNS 238.1 ps, hold WNS 6.7 ps, 0 hold endpoints under 3 ps
+    eco judge shift_slow round 3: setup WNS 152.3 ps, hold WNS 27.5 ps, 0 hold endpoints under 3 ps
+    eco judge shift_fast round 3: setup WNS 447.7 ps, hold WNS 6.7 ps, 0 hold endpoints under 3 ps
+
+Round 4, which only judges, read +0.1 ps of setup at SS and +6.6 ps of hold
+at FF on that extraction, and ended ``missed after 3 repair rounds``
+because slew stayed within 3.8% of its limit against the ECO's 10% margin.
+The stage passed (8,833 s, peak 35.5 GB), with 77,378 cells.
+
+The flop stage then swapped 7,484 of 7,788 scan flops to RVT (130 ruled
+out by the measures, 94 swapped back on setup and 80 on slew), and its
+judge failed the stage::
+
+    flops swap: func SS setup WNS 0.1 ps before, -0.1 ps after
+    ERROR: flops judge func_slow: setup -0.1 ps, hold 40.5 ps, slew share 0.037, capacitance share 0.310
+
+The stage swaps back a flop whose own launch or capture paths read under
+10 ps at SS, but a swapped flop also loads the net that drives its ``D``
+or ``SI`` pin, and that moves paths to other endpoints, which the floor
+does not look at. With 0.1 ps left after the ECO, that was enough. The
+build stopped at 21:07 (``make signoff`` exit 2). The project's scripts then
+stopped on the missing final netlist. So ``rel15`` has no final, hand-off or
+sign-off result. The build's cache keeps ``eco.odb`` (setup met on its
+extraction) and every round's database.
 
 Other changes against rel14
 ---------------------------

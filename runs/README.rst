@@ -119,6 +119,8 @@ rel15        ac59f07    global rt. +9.9         0             +8.2   0        --
 rel15        ac59f07    routed     -13.9        -0.07         +2.8   --       0     77,343 cells      2026-12-26_build_1_5.rst (5,862 s at 14 threads)
 rel15        e28c4b4    eco        -3.1         --            +6.7   --       0     77,374 cells      2026-12-26_build_1_5.rst (round 1: +25.2 ps estimated)
 rel15        e28c4b4    eco        -9.7         --            +6.7   --       0     77,376 cells      2026-12-26_build_1_5.rst (round 2: +25.2 ps estimated; 1,180 wires changed)
+rel15        e28c4b4    eco        +0.1         0             +6.6   --       0     77,378 cells      2026-12-26_build_1_5.rst (round 3; met in every view)
+rel15        e28c4b4    flops      -0.1         --            +9.1   --       --    77,378 cells      2026-12-26_build_1_5.rst (7,484 flops to RVT; the judge stopped the build)
 dev15        2661770    sign-off   -4.4         --            +6.5   --       0     --                2026-12-26_build_1_5.rst (stages after the ECO on rel14's round 1)
 ============ ========== ========== ============ ============= ====== ======== ===== ================= =========================================
 

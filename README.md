@@ -59,10 +59,14 @@ router (`DRT-1231`, no access point for one flop's `SE` pin). The first
 round had left that pin's net split on the pin at a border of the router's
 whole-die pass, and `03ae60f` routes such nets again. Build `rel15`
 (`ac59f07` through routing, then `e28c4b4`) routed with 0 violations, and
-its ECO's second round routed past that stop but took setup at SS from
--3.1 to -9.7 ps. Each round's router changes the wires of
-far more nets than it was given (2,739 for 314 in round 1, 1,180 for 49 in
-round 2, clock nets among them), so the rounds do not converge. Records
+its ECO routed past that stop in every round and met setup only in the
+third (+0.1 ps at SS, after -3.1 and -9.7 ps), because each round's router
+changes the wires of far more nets than it was given (2,739 for 314 in
+round 1, 1,180 for 49 in round 2, clock nets among them). The flop stage
+then took setup to -0.1 ps: a swapped flop loads the net that drives its
+`D` or `SI` pin, and the stage's 10 ps floor looks only at the flop's own
+paths. The build stopped there, with no final, hand-off or sign-off
+result. Records
 *Build of the port mends: an ECO stop and the scan mode's scan_out*,
 *Build rel14: 14 threads, and an ECO judge that stopped too soon* and
 *Build rel15: the lifetime's buffer marks, and a wire split on a pin*.
