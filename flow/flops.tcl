@@ -11,7 +11,10 @@
 #                    and FLOPS_HOLD_PS of hold in every view; time again and
 #                    swap back each swapped flop whose paths fall under
 #                    FLOPS_FLOOR_PS, then each whose output net has a pin
-#                    over FLOPS_MAX_SLEW_PS; write flops.odb
+#                    over FLOPS_MAX_SLEW_PS; then, while any path reads
+#                    under FLOPS_SETUP_PS (or the setup before the swap,
+#                    if lower), swap back the swapped flops that load its
+#                    nets; write flops.odb
 #   judge VIEW=M_C   flops.odb in one mode at one corner: the stage fails on
 #                    a setup or hold miss, or a pin over its slew or
 #                    capacitance limit
@@ -256,6 +259,62 @@ switch $step {
     if {$pass > 5} {
       stage_fail "flops still drive pins over $slew_ps ps after 5 passes"
     }
+    # Swap back the swapped flops that load a net of each path now under
+    # the guard at SS: on its data path, its launch clock path or its
+    # capture clock path. A swapped flop also loads the net that drives its
+    # D, SI or CLK pin, and that moves paths to other endpoints, which the
+    # floor above does not look at: after run rel15's ECO, which left
+    # +0.1 ps, the floor alone gave -0.1 ps. The guard is FLOPS_SETUP_PS,
+    # or the setup before the swap where that is lower, so that the swap
+    # never makes the worst path worse.
+    set guard_ps [expr {min($setup_before, $::env(FLOPS_SETUP_PS))}]
+    set swapped_set [dict create]
+    foreach name $swapped { dict set swapped_set $name 1 }
+    set guard_back 0
+    for {set pass 1} {$pass <= 10} {incr pass} {
+      set ends [find_timing_paths -path_delay max -slack_max [expr {$guard_ps - 0.001}] \
+        -group_path_count 500 -endpoint_path_count 1]
+      if {![llength $ends]} break
+      set back [dict create]
+      foreach end $ends {
+        set pins [[$end path] pins]
+        set clock_path [$end target_clk_path]
+        if {$clock_path ne "NULL" && $clock_path ne ""} {
+          set pins [concat $pins [$clock_path pins]]
+        }
+        set found 0
+        foreach pin $pins {
+          # A port's pin has no net here; it loads no flop
+          if {[catch {get_nets -quiet -of_objects $pin} net] || $net eq ""} continue
+          foreach load [get_pins -quiet -of_objects $net] {
+            set name [get_full_name [get_cells -of_objects $load]]
+            if {[dict exists $swapped_set $name]} {
+              dict set back $name 1
+              set found 1
+            }
+          }
+        }
+        if {!$found} {
+          stage_fail [format "flops guard: a path to %s reads %.1f ps, under %.1f ps, and loads no swapped flop" \
+            [get_full_name [$end pin]] [expr {[$end slack] * 1e12}] $guard_ps]
+        }
+      }
+      foreach name [dict keys $back] {
+        replace_cell [dict get $flops $name] $from_cell
+        dict unset swapped_set $name
+      }
+      incr guard_back [dict size $back]
+      puts [format "flops guard pass %d: %d paths under %.1f ps, %d swapped back" \
+        $pass [llength $ends] $guard_ps [dict size $back]]
+    }
+    if {$pass > 10} {
+      stage_fail "flops guard: paths still under $guard_ps ps after 10 passes"
+    }
+    set kept {}
+    foreach name $swapped {
+      if {[dict exists $swapped_set $name]} { lappend kept $name }
+    }
+    set swapped $kept
     set setup_after [sta::worst_slack -max]
     set channel [open $reports/flops_swapped.txt w]
     foreach name $swapped {
@@ -264,8 +323,8 @@ switch $step {
     close $channel
     write_db $build/flops.odb
     write_summary $reports/flops.txt [list \
-      [format "flops swap: %d of %d %s to %s (%d ruled out by the measures, %d swapped back on setup, %d on slew)" \
-        [llength $swapped] [dict size $flops] $from $to [dict size $excluded] $reverted $slew_back] \
+      [format "flops swap: %d of %d %s to %s (%d ruled out by the measures, %d swapped back on setup, %d on slew, %d by the guard)" \
+        [llength $swapped] [dict size $flops] $from $to [dict size $excluded] $reverted $slew_back $guard_back] \
       [format "flops swap: slew within %.1f%%, capacitance within %.1f%% of their limits at SS" \
         [expr {100 * [sta::max_slew_check_slack_limit]}] [expr {100 * [sta::max_capacitance_check_slack_limit]}]] \
       [format "flops swap: func SS setup WNS %.1f ps before, %.1f ps after" $setup_before $setup_after]]

@@ -137,6 +137,10 @@ FLOPS_FLOOR_PS := 10
 # 10% margin. Without it, run rel12c's flops broke the limit on 84 pins of
 # the register file's read muxes (349.5 ps at worst).
 FLOPS_MAX_SLEW_PS := 288
+# After both, while a path at SS reads under this (or under the setup before
+# the swap, where that is lower), the swapped flops that load its nets are
+# swapped back. In run rel15 the floor alone took setup from +0.1 to -0.1 ps.
+FLOPS_SETUP_PS := 2
 
 # Fill, extraction and views
 FINAL_FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
