@@ -20,8 +20,14 @@ The build routed with 0 violations. Its ECO met setup only in its third
 round, at +0.1 ps at SS (func at SS: -13.9 ps routed, -3.1 ps after round 1,
 -9.7 ps after round 2, +0.1 ps after round 3), and every round routed, past
 the DRT-1231 stop of runs ``eco14`` and ``eco14b``. The flop stage after the
-ECO then took setup to -0.1 ps and stopped the build, so no layout of it is
-signed off.
+ECO then took setup to -0.1 ps and stopped the build at 21:07.
+
+The flop stage was mended in commit ``05a601c``, and the build was resumed
+at that commit from the ECO's database. It signed off: sign-off run
+``whole_rel15`` ended ``SIGNOFF PASS kiska_irc: 28 passed`` and the release
+run ``release_rel15`` ``SIGNOFF PASS kiska_irc: 29 passed``, with setup at
+SS met by 0.06 ps (section *Resumed at 05a601c*). Commit ``05a601c`` is
+release 1.2.
 
 The DRT-1231 stop of the ECO's second round
 -------------------------------------------
@@ -150,14 +156,78 @@ judge failed the stage::
     flops swap: func SS setup WNS 0.1 ps before, -0.1 ps after
     ERROR: flops judge func_slow: setup -0.1 ps, hold 40.5 ps, slew share 0.037, capacitance share 0.310
 
-The stage swaps back a flop whose own launch or capture paths read under
-10 ps at SS, but a swapped flop also loads the net that drives its ``D``
-or ``SI`` pin, and that moves paths to other endpoints, which the floor
-does not look at. With 0.1 ps left after the ECO, that was enough. The
-build stopped at 21:07 (``make signoff`` exit 2). The project's scripts then
-stopped on the missing final netlist. So ``rel15`` has no final, hand-off or
-sign-off result. The build's cache keeps ``eco.odb`` (setup met on its
-extraction) and every round's database.
+The stage swapped back a flop whose own launch or capture paths read under
+10 ps at SS, but a swapped flop also loads the nets that drive its ``D``,
+``SI`` and ``CLK`` pins, and that moves paths to other endpoints, which the
+floor does not look at. With 0.1 ps left after the ECO, that was enough. The
+build stopped at 21:07 (``make signoff`` exit 2), and the project's scripts
+then stopped on the missing final netlist.
+
+Resumed at 05a601c
+------------------
+
+The flop stage now guards setup over the whole design. After its floor and
+slew passes it finds each func path at SS under ``FLOPS_SETUP_PS`` (2 ps),
+or under the setup before the swap where that is lower, and swaps back every
+swapped flop that loads a net of the path's data, launch clock or capture
+clock path. It repeats until no such path is left, and fails the stage if a
+path under the guard holds no swapped flop. A trial on a copy of the build's
+``eco.odb`` gave the result below before the commit.
+
+The clone was moved to ``05a601c`` at 21:59 and ran ``make signoff
+SIGNOFF_ARGS="--record --out build/signoff/whole_rel15"`` again. Only the
+flop stage and the stages after it ran, because the ECO's stamp and every
+earlier stamp were unchanged. The guard found one path and swapped back 29
+flops::
+
+    flops swap pass 1: 94 swapped back
+    flops guard pass 1: 1 paths under 0.1 ps, 29 swapped back
+    flops swap: 7455 of 7788 SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R (130 ruled out by the measures, 94 swapped back on setup, 80 on slew, 29 by the guard)
+    flops swap: func SS setup WNS 0.1 ps before, 0.1 ps after
+    flops judge func_slow: setup WNS 0.1 ps, hold WNS 40.2 ps, slew within 3.7%, capacitance within 31.0% of their limits
+    flops judge func_fast: setup WNS 236.8 ps, hold WNS 9.1 ps, slew within 12.5%, capacitance within 30.5% of their limits
+
+The final, hand-off, GDS and timing stages passed, and so did sign-off and
+every script of the project in ``make signoff`` (the reset check on the RTL
+and on the final netlist, the scan shift through all 16 chains, the shift
+exceptions, the SLVT share, and the register-file and clock reports). The
+make ran 69 minutes::
+
+    SIGNOFF PASS kiska_irc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The release run on the same database, ``signoff run signoff/kiska_irc.toml
+--release --out build/signoff/release_rel15``, ended at 23:33::
+
+    SIGNOFF PASS kiska_irc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's scripts were run once more on their own beside it
+(``make -f scripts/signoff/signoff.mk all``) and passed again. Commit
+``05a601c`` is release 1.2.
+
+============================== ====== ====== ======
+sign-off run ``whole_rel15``   SS     TT     FF
+============================== ====== ====== ======
+func setup (ps)                +0.06  +165.1 +236.8
+func hold (ps)                 +40.2  +23.4  +9.1
+shift setup (ps)               +152.6 +338.4 +448.4
+shift hold (ps)                +40.2  +23.4  +9.1
+worst slew (ps, limit 320)     308.0  287.3  280.1
+============================== ====== ====== ======
+
+The worst setup path at SS runs from ``u_solver/operation[50]_reg`` to
+``u_solver/g_lane[1].u_lane/operand_b[9]_reg/D``, through read port 3 of
+the register file. The workload draws 66.81 mW at TT (release 1.1: 66.72
+mW), of which the clock tree takes 7.50 mW and the registers 9.49 mW. The
+static drop is 1.72% on VDD and 1.80% on VSS. The DRC deck ran on 78 of the
+die's 390 windows, as in every sign-off run, with 0 violations. Sign-off
+wrote its 17 figures to ``runs/signoff.csv``.
+
+The ``clk`` register mean is 384.8 ps at SS and 248.4 ps at FF, 11.5 and
+11.2 ps later than release 1.1's, and the spread 90.2 and 91.9 ps (release
+1.1: 93.4 and 78.4 ps; ``rel12c``: 53.9 and 43.1 ps). The tree stage had
+left 68.4 ps of spread at SS on its estimate and the balance on the global
+routes 68.2 ps, against 46.7 ps in run ``dev_pd``. Why this build's balance
+ended higher has not been examined.
 
 Other changes against rel14
 ---------------------------
@@ -217,6 +287,9 @@ hold buffers at global routing          1,773            1,953
 overflow after every global route       0                0
 router violations                       0                0
 routed extraction, setup at SS          -35.4            -13.9
+setup at SS after the ECO               --               +0.1
+setup at SS after the flop stage        --               +0.1 (+0.06 in
+                                                         sign-off)
 global placement time                   1,311            1,272
 clock tree time                         1,227            1,137
 register balance time                   406              559
