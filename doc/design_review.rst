@@ -433,7 +433,9 @@ R3                           on the final extraction of run ``rel11`` the clock
                              off, one hold miss at SS) reads 367.5 and 230.1 ps on
                              its final extraction, within 5 ps of release 1.0's, and
                              run ``rel12c`` (commit ``d607006``; not signed off, slew
-                             over the limit at SS on 84 pins) 366.5 and 229.3 ps
+                             over the limit at SS on 84 pins) 366.5 and 229.3 ps.
+                             Release 1.2 (run ``rel15``) reads 384.8 and 248.4 ps,
+                             so it is handed off as an interface change too
 R4                           the clock report's SRAM rows fail on a slew over the
                              limit, a missing pin, a missing slew or lead and a
                              missing mean (``tests/clock``, run by ``make model``); the
@@ -460,16 +462,20 @@ P4                           bench run ``port_rules`` passes on the RTL of commi
                              stale job. On the RTL before it (``b1d7b8a``) the run
                              fails at seed 1: group 12 is sent though none is
                              expected, ``DROPPED`` reads 2 against 3 and ``SOLVED``
-                             9 against 8
+                             9 against 8. In sign-off run ``whole_rel15`` (release
+                             1.2) ``port_rules`` passes in the bench and in
+                             gate-level simulation of the synthesized and the final
+                             netlist, and the final netlist is proved equal to the
+                             RTL (``rtl``: 7,795 of 7,795 registers)
 C1                           in a two-cell OpenSTA trial the SRAM input reports 55.00
                              ps of library hold time and -55.00 ps of setup time with
                              the ``-cell_check`` derate, 50.00 without it; the early
                              sign-off on run ``rel13``'s placement passes (``sdc`` 21
                              of 21, ``constrained`` 19 of 19, ``exceptions`` 3 of 3).
-                             No sign-off run has judged a routed layout with it: run
-                             ``rel14``'s ECO judges its first round, in views that
-                             carry the derate, at hold +6.5 ps at FF and setup -4.4
-                             ps at SS over every endpoint, and stopped there
+                             Sign-off run ``whole_rel15`` (release 1.2, commit
+                             ``05a601c``) passes with it: setup +0.06 ps at SS and
+                             hold +9.1 ps at FF over every endpoint, the SRAM
+                             inputs included
 C2                           the shift-exception check reads both capture lists and
                              fails on an SDC with one. On run ``rel13``'s routed
                              extraction (``flow/probes/scan_mode_timing.tcl``, before
@@ -477,6 +483,9 @@ C2                           the shift-exception check reads both capture lists 
                              ``scan_en`` at SS and +8.5 ps of hold over every endpoint
                              at FF; run ``rel14``'s ECO judges read its first round in
                              the scan mode at setup +57.9 ps and hold +11.6 ps at SS,
-                             setup +415.6 ps and hold +6.5 ps at FF. No sign-off run
-                             has judged a routed layout with it
+                             setup +415.6 ps and hold +6.5 ps at FF. Sign-off run
+                             ``whole_rel15`` passes the scan mode with ``scan_en``
+                             switching at setup +152.6 ps at SS and hold +9.1 ps at
+                             FF, and the shift-exception check passes on run
+                             ``rel15``'s final netlist
 ============================ ==========================================================

@@ -10,19 +10,26 @@ resets and scan enter from the west. The SoC places eight instances, one per
 *Kiska-IRC block specification* and *Kiska-IRC interface*. This note gives the
 top-level owner what is needed to place, clock, power and test the block.
 
-Every figure names the run it comes from. Run ``rel11`` is the routed design
-of release 1.1 (commit ``962b0e3``), and sign-off run ``whole_rel11`` was made
-on it. Release 1.0 (commit ``655f083``) is run ``runG`` with sign-off run
-``whole_g``; its figures are given where release 1.1 changes them. Release 1.1
-changes the clock interface: the ``clk`` insertion delay that the top must
-match is 6.5 ps longer at SS and 7.2 ps longer at FF (section Clocks).
+Every figure names the run it comes from. Run ``rel15`` is the routed design of
+commit ``05a601c``, and sign-off run ``whole_rel15`` was made on it. Its build
+was resumed at that commit after the ECO stage, whose inputs and those of every
+earlier stage are the same at that commit, as the stage hashes show. Release
+1.1 (commit ``962b0e3``) is run ``rel11`` with sign-off run ``whole_rel11``,
+and release 1.0 (commit ``655f083``) is run ``runG`` with sign-off run
+``whole_g``. Their figures are given where run ``rel15`` changes them.
+
+Run ``rel15`` changes the clock interface against both releases. The ``clk``
+insertion delay that the top must match is 11.5 ps longer at SS and 11.2 ps
+longer at FF than in release 1.1, and 18.0 ps and 18.4 ps longer than in
+release 1.0 (section Clocks).
 
 Known faults of release 1.1
 ===========================
 
 Release 1.1 does not meet *Kiska-IRC interface* and the block specification
-in three places, each mended in the RTL of the main line (*Kiska-IRC block
-specification*, section RTL freeze), which no signed-off layout holds yet:
+in the three places below. Each is mended in the RTL of the main line
+(*Kiska-IRC block specification*, section RTL freeze), and run ``rel15`` holds
+the mends.
 
 - ``res_tready`` and ``inv_tvalid`` stay high for four ``clk`` edges after
   ``rst_n`` falls, so a vector or a weight beat can move while the block
@@ -38,7 +45,9 @@ specification*, section RTL freeze), which no signed-off layout holds yet:
 
 Release 1.1's sign-off also checked the SRAM inputs against 50 ps of setup
 and hold, without the 10% derate of their typical-only view, and timed no
-path from ``scan_en`` switching.
+path from ``scan_en`` switching. Sign-off run ``whole_rel15`` applies the
+derate to those checks and times ``scan_en`` switching in the scan mode
+(section Scan).
 
 Hand-off views
 ==============
@@ -50,18 +59,18 @@ them is kept in the repository.
 ======================= ================================================= =========
 file                    content                                           size (MB)
 ======================= ================================================= =========
-``kiska_irc.gds``       layout, with the standard cells' own layouts      157.6
+``kiska_irc.gds``       layout, with the standard cells' own layouts      160.7
 ``kiska_irc.lef``       abstract: outline, pins, supply pins, obstruction 0.07
-``kiska_irc.v``         netlist, without fill and tap cells               17.4
+``kiska_irc.v``         netlist, without fill and tap cells               17.6
 ``kiska_irc_slow.lib``  timing model at SS                                0.33
 ``kiska_irc_fast.lib``  timing model at FF                                0.33
-``kiska_irc_slow.spef`` parasitics for SS                                 148.1
-``kiska_irc_fast.spef`` parasitics for FF                                 148.1
+``kiska_irc_slow.spef`` parasitics for SS                                 152.1
+``kiska_irc_fast.spef`` parasitics for FF                                 152.1
 ``kiska_irc_slow.sdc``  functional constraints with SS budgets            0.14
 ``kiska_irc_fast.sdc``  functional constraints with FF budgets            0.14
 ======================= ================================================= =========
 
-Sizes from the hand-off of run ``rel11``.
+Sizes from the hand-off of run ``rel15``.
 
 The block's own constraints set each port budget against the mean clock arrival
 at the block's registers, through one register's clock pin. The top sees no
@@ -72,27 +81,32 @@ with ``scan_en`` at 0. Each SDC reads in a fresh OpenSTA session with the
 netlist, the SPEF of its corner and the kit's Liberty files, and sources no
 other file. ``make handoff`` fails if reading the netlist, SPEF or SDC gives a
 warning or an error. The table gives the worst slack that this check reports
-for each SDC on run ``rel11``, and the input delay that each SDC puts on
-``res_tdata`` (run ``runG``'s in parentheses, which move with the insertion
+for each SDC on run ``rel15``, and the input delay that each SDC puts on
+``res_tdata`` (run ``rel11``'s in parentheses, which move with the insertion
 delay).
 
 ====== ================ =============== ===========================================
 corner setup slack (ps) hold slack (ps) ``res_tdata`` input delay, max and min (ps)
 ====== ================ =============== ===========================================
-SS     10.1             8.9             756.7 and 345.0 (748.9 and 339.6)
-FF     241.8            7.0             609.4 and 219.9 (601.6 and 213.3)
+SS     0.06             40.19           770.7 and 353.8 (756.7 and 345.0)
+FF     236.83           9.11            621.9 and 229.9 (609.4 and 219.9)
 ====== ================ =============== ===========================================
 
 The worst setup slack at SS and the worst hold slack at FF are the same as in
-sign-off run ``whole_rel11``, which times the block's own constraints in functional
-mode.
+sign-off run ``whole_rel15``, which times the block's own constraints in
+functional mode.
 
 =========== ============== ====================
-worst slack SDC check (ps) ``whole_rel11`` (ps)
+worst slack SDC check (ps) ``whole_rel15`` (ps)
 =========== ============== ====================
-setup at SS 10.1           10.1
-hold at FF  7.0            7.0
+setup at SS 0.06           0.06
+hold at FF  9.11           9.11
 =========== ============== ====================
+
+In sign-off run ``whole_rel15`` the setup slack at SS belongs to a path inside
+the solver (``u_solver/operation[50]_reg`` to lane 1's ``operand_b[9]_reg``,
+through read port 3 of the register file). The worst path to an output port
+has 108.5 ps at SS (``res_tready``).
 
 The timing models are written with one corner loaded and without the driving
 cell that the block's constraints put on its inputs. On the clock pin that
@@ -108,16 +122,21 @@ height, so no top signal crosses the block. The last 2.16 um at the east edge
 hold no shape of the block. Every signal pin is a 0.032 x 0.200 um rectangle at
 the die edge, on M7 along the north and south edges and on M6 along the west
 edge. The east edge has no pin. Each span runs from the lowest to the highest
-pin coordinate along the edge, in the abstract of run ``rel11``, whose pins
-are those of run ``runG``.
+pin coordinate along the edge, in the abstract of run ``rel15``.
+
+The west pins are where they were in run ``rel11``. The north and south pins
+have moved, with the ends of their spans up to 0.192 um from those of run
+``rel11``, because the floorplan spreads them over regions that it sizes from
+the synthesised cell area, which changed with the RTL. The top must take their
+positions from the abstract of run ``rel15``.
 
 ===== ===== ==================== ==== ==================================================================================
 edge  layer span (um)            pins ports
 ===== ===== ==================== ==== ==================================================================================
-north M7    x 11.136 to 204.832  192  ``res_tdata``
-north M7    x 205.824 to 215.008 10   ``res_tlast``, ``res_tready``, ``res_tuser``, ``res_tvalid``
-south M7    x 99.392 to 203.616  128  ``inv_tdata``
-south M7    x 204.416 to 215.072 14   ``inv_tlast``, ``inv_tready``, ``inv_tuser``, ``inv_tvalid``
+north M7    x 11.136 to 205.024  192  ``res_tdata``
+north M7    x 206.016 to 215.200 10   ``res_tlast``, ``res_tready``, ``res_tuser``, ``res_tvalid``
+south M7    x 99.264 to 203.744  128  ``inv_tdata``
+south M7    x 204.544 to 215.264 14   ``inv_tlast``, ``inv_tready``, ``inv_tuser``, ``inv_tvalid``
 west  M6    y 2.560              1    ``clk``
 west  M6    y 3.328 to 11.872    12   ``haddr``
 west  M6    y 12.608             1    ``hclk``
@@ -144,26 +163,34 @@ register's clock pin, midway between the early and the late arrival.
 ===== ====== ========= ======== ======== ========= =========
 clock corner registers min (ps) max (ps) mean (ps) skew (ps)
 ===== ====== ========= ======== ======== ========= =========
-clk   SS     7698      345.4    438.8    373.3     93.4
-clk   TT     7698      262.0    345.1    285.9     83.1
-clk   FF     7698      214.7    293.1    237.2     78.4
-hclk  SS     89        82.6     88.4     86.4      5.8
-hclk  TT     89        58.8     64.8     62.7      5.9
-hclk  FF     89        46.0     52.7     50.1      6.7
+clk   SS     7701      357.2    447.3    384.8     90.2
+clk   TT     7701      265.0    356.3    297.0     91.3
+clk   FF     7701      214.1    306.0    248.4     91.9
+hclk  SS     88        80.7     86.0     83.2      5.3
+hclk  TT     88        57.8     63.0     60.3      5.2
+hclk  FF     88        45.4     50.7     48.0      5.3
 ===== ====== ========= ======== ======== ========= =========
 
-Clock report on run ``rel11``. The means match sign-off run ``whole_rel11``.
-Release 1.0 (run ``runG``) had a ``clk`` mean of 366.8 ps at SS and 230.0 ps
-at FF, with 78.8 and 69.3 ps of skew; ``hclk`` is unchanged.
+Clock report on run ``rel15``. The ``hclk`` registers include the scan lockup
+latch. The means match sign-off run ``whole_rel15``. Release 1.1 (run
+``rel11``) had ``clk`` means of 373.3, 285.9 and 237.2 ps at SS, TT and FF,
+with 93.4, 83.1 and 78.4 ps of skew, and ``hclk`` means of 86.4, 62.7 and
+50.1 ps. Release 1.0 (run ``runG``) had a ``clk`` mean of 366.8 ps at SS and
+230.0 ps at FF, with 78.8 and 69.3 ps of skew.
 
 The port budgets (355 ps of outside delay on the ``res_`` and ``inv_`` ports,
 1.0 ns on the AHB ports) count from the mean register arrival. The top must
 therefore clock the estimator's and the combiner's port registers at the
-block's ``clk`` pin plus 373.3 ps at SS (285.9 ps at TT, 237.2 ps at FF), and the
-AHB fabric's registers at the ``hclk`` pin plus 86.4 ps (62.7 ps, 50.1 ps), as in
-run ``rel11``. This is an interface change from release 1.0, whose ``clk``
-figures were 366.8 ps at SS and 230.0 ps at FF: a top balanced to release 1.0
-gives the block's port paths 6.5 ps less at SS and 7.2 ps less at FF. Any
+block's ``clk`` pin plus 384.8 ps at SS (297.0 ps at TT, 248.4 ps at FF), and the
+AHB fabric's registers at the ``hclk`` pin plus 83.2 ps (60.3 ps, 48.0 ps), as in
+run ``rel15``. This is an interface change from both releases. The ``clk``
+figures are 11.5, 11.1 and 11.2 ps longer than release 1.1's and 18.0 ps (SS)
+and 18.4 ps (FF) longer than release 1.0's. A top balanced to either release
+clocks its ``clk`` port registers early by that much, which takes it from the
+block's output paths for setup and from its input paths for hold. The ``hclk``
+figures are 3.2, 2.4 and 2.1 ps shorter than release 1.1's, so a top balanced
+to release 1.1 clocks its AHB registers late by that much, which takes it from
+the AHB input paths for setup and from the output paths for hold. Any
 difference shifts the budgets by the same amount. The timing models carry the
 internal insertion delay in their arcs, so a top analysis with the ``.lib``
 views sees it without further input.
@@ -178,20 +205,21 @@ arrival, then the same against the launching registers' mean).
 ====================================== ============ ============ ============ ============
 SRAM clock pin                         slew TT (ps) lead SS (ps) lead TT (ps) lead FF (ps)
 ====================================== ============ ============ ============ ============
-u_ingress/u_ingress_sram0/u_macro/clk  19.4         87.1 / 70.5  68.4 / 56.0  58.2 / 47.9
-u_ingress/u_ingress_sram1/u_macro/clk  19.7         82.1 / 65.6  61.5 / 49.2  50.7 / 40.5
-u_store/u_covariance_sram0/u_macro/clk 19.2         65.8 / 92.3  50.0 / 75.8  41.3 / 66.5
-u_store/u_covariance_sram1/u_macro/clk 18.9         64.3 / 76.4  50.0 / 60.7  41.9 / 52.1
-u_store/u_covariance_sram2/u_macro/clk 19.7         48.4 / 65.0  33.9 / 49.0  25.9 / 40.5
-u_store/u_covariance_sram3/u_macro/clk 19.8         48.3 / 72.7  35.2 / 58.4  28.0 / 50.9
+u_ingress/u_ingress_sram0/u_macro/clk  20.4         78.7 / 61.8  63.6 / 49.8  55.6 / 43.3
+u_ingress/u_ingress_sram1/u_macro/clk  19.2         81.6 / 64.6  67.3 / 53.5  59.7 / 47.3
+u_store/u_covariance_sram0/u_macro/clk 21.7         67.6 / 90.5  53.4 / 76.0  45.6 / 67.9
+u_store/u_covariance_sram1/u_macro/clk 19.1         80.0 / 89.2  62.6 / 71.6  53.4 / 62.4
+u_store/u_covariance_sram2/u_macro/clk 19.8         44.3 / 44.7  32.7 / 34.3  26.6 / 29.1
+u_store/u_covariance_sram3/u_macro/clk 20.0         41.2 / 42.6  32.0 / 34.4  27.0 / 30.2
 ====================================== ============ ============ ============ ============
 
-Clock report on run ``rel11``. In that run the ECO gave four groups of far
-sinks (25 clock pins) a buffer of their own below their leaf
-(``eco_clock_buffer_*`` in the netlist), because their clock pins had over
-55 ps of slew at SS, which the ECO takes as its margin on sign-off's limit of
-60 ps at TT; these 25 registers are the block's latest. Sign-off run
-``whole_rel11`` finds at most 43.3 ps at TT on any register clock pin.
+Clock report on run ``rel15``. In that run the ECO gave four groups of far
+sinks (23 clock pins) a buffer of their own beside their leaf buffer, driven
+from the leaf's input net (``eco_clock_buffer_*`` in the netlist). Their clock
+pins had over 55 ps of slew at SS, which the ECO takes as its margin on
+sign-off's limit of 60 ps at TT. Sign-off run ``whole_rel15`` finds at most
+45.9 ps at TT on any register clock pin
+(``u_store/g_sram[0].old_word[94]_reg``).
 
 Resets
 ======
@@ -221,24 +249,26 @@ to at least the fifth edge that samples ``rst_n`` high. Every case is listed in
 Scan
 ====
 
-Every flip-flop is on one of 16 chains, stitched by placement and re-ordered
-by clock leaf once the tree is built, so that the flops of one leaf follow
-each other. The chains keep their lengths, ports and lockup latch. The scan cells
+Every flip-flop is on one of 16 chains, stitched by placement and re-ordered by
+clock leaf once the tree is built, so that the flops of one leaf follow each
+other. The chains keep their lengths, ports and lockup latch. The scan cells
 shift through ``QN``, so a chain of odd length returns the stream inverted.
-Chain 8 starts in the ``hclk`` domain and passes to ``clk`` through a lockup
-latch (``scan_lockup_8_1``, after ``u_ahb_regs/lifetime[6]_reg``). Every other
-chain stays in ``clk``.
+Chain 7 starts in the ``hclk`` domain and passes to ``clk`` through a lockup
+latch (``scan_lockup_7_1``, after
+``u_ahb_regs/u_config_handshake/held[5]_reg``). Every other chain stays in
+``clk``.
 
-==================== ========== ============== ========
-chains               flip-flops domains        inverted
-==================== ========== ============== ========
-0 to 4, 7, 9, 10, 15 487        clk            yes
-8                    487        hclk, then clk yes
-5, 6, 11 to 14       486        clk            no
-==================== ========== ============== ========
+============================ ========== ============== ========
+chains                       flip-flops domains        inverted
+============================ ========== ============== ========
+0 to 4, 8 to 10, 12, 14, 15  487        clk            yes
+7                            487        hclk, then clk yes
+5, 6, 11, 13                 486        clk            no
+============================ ========== ============== ========
 
-Chain list of run ``rel11`` (``cts_scan_chains.json`` of its tree stage),
-7,786 flip-flops in all.
+Chain list of run ``rel15`` (``cts_scan_chains.json`` of its tree stage),
+7,788 flip-flops in all. A shift through every chain of the routed design of
+run ``rel15`` (1,006 shift cycles) returns each stream with no wrong bit.
 
 Each chain's last flip-flop reaches its ``scan_out`` pin through an AND gate
 with ``scan_en``, so every ``scan_out`` is low in functional mode, as the RTL
@@ -250,16 +280,15 @@ switches ``scan_en`` between shift (high) and capture (low). It may drive
 ``scan_in`` and ``scan_en`` up to 2.0 ns after the clock edge, and
 ``scan_out`` is valid 3.0 ns after it, both counted from the mean register
 arrival, so the path from ``scan_en`` through a ``scan_out`` gate to its port
-has 940 ps. The scan-mode constraints time ``scan_en`` switching. Release 1.1
-was signed off with ``scan_en`` held high in this mode, and sign-off run
-``whole_rel11`` gives the following worst slack there.
+has 940 ps. The scan-mode constraints time ``scan_en`` switching, and sign-off
+run ``whole_rel15`` gives the following worst slack in this mode.
 
-===== ====== ==========
-check corner slack (ps)
-===== ====== ==========
-setup SS     2341.8
-hold  FF     7.0
-===== ====== ==========
+===== ====== ========== ===============================================================
+check corner slack (ps) path
+===== ====== ========== ===============================================================
+setup SS     152.6      ``scan_en`` to ``scan_out[12]``
+hold  FF     9.1        ``scan_in[15]`` to ``u_ingress/vector_data[28]_reg/SI``
+===== ====== ========== ===============================================================
 
 In a capture cycle the tester pulses ``clk`` and ``hclk`` in separate cycles,
 or ATPG masks the 49 crossing captures listed in the scan-mode constraints,
@@ -268,30 +297,32 @@ which keep no hold check from the other clock.
 Power
 =====
 
-The workload draws 66.72 mW at TT in functional mode with both clocks at speed
-(sign-off run ``whole_rel11``, test ``workload``), 0.13 mW more than release
-1.0's 66.59 mW: its clock tree draws 0.25 mW more, and its logic 0.15 mW less.
+The workload draws 66.81 mW at TT in functional mode with both clocks at speed
+(sign-off run ``whole_rel15``, test ``workload``). That is 0.09 mW more than
+release 1.1's 66.72 mW and 0.22 mW more than release 1.0's 66.59 mW. Against
+release 1.1 the clock tree draws 0.34 mW more and the registers 0.28 mW less.
+The flop stage of run ``rel15`` put 7,455 of the 7,788 flip-flops on the RVT
+scan cell in place of the LVT one.
 
-=================== ========== ===========
-group               power (mW) release 1.0
-=================== ========== ===========
-SRAMs               39.98      39.98
-clock tree          7.16       6.91
-registers           9.77       9.74
-combinational logic 9.81       9.96
-total               66.72      66.59
-=================== ========== ===========
-
-Sign-off run ``whole_rel11`` counts 0.83 mW of leakage within the total (0.83 mW in
-release 1.0).
+===================== ==================== ================
+group                 ``whole_rel15`` (mW) release 1.1 (mW)
+===================== ==================== ================
+SRAMs                 39.99                39.98
+clock tree            7.50                 7.16
+registers             9.49                 9.77
+combinational logic   9.84                 9.81
+total                 66.81                66.72
+leakage, in the total 0.82                 0.83
+===================== ==================== ================
 
 The block is fed only at its M9 straps, which are the supply pins of the
 abstract. The straps run north to south, 2.0 um wide at a pitch of 21.6 um for
 each net, with VSS and VDD alternating 10.8 um apart. In the abstract of run
-``rel11`` there are 17 VDD straps (x 15.96 to 363.56 um, y 2.151 to 97.709 um)
-and 18 VSS straps (x 5.16 to 374.36 um, y 2.151 to 97.479 um). The grid stage
-draws the M8 and M9 straps at their final width (``PDN_M9_WIDTH`` and
-``PDN_M9_PITCH`` of the flow settings for M9), and no later stage changes them.
+``rel15`` there are 17 VDD straps (x 15.96 to 363.56 um, y 2.151 to 97.709 um)
+and 18 VSS straps (x 5.16 to 374.36 um, y 2.151 to 97.479 um), the same as in
+run ``rel11``. The grid stage draws the M8 and M9 straps at their final width
+(``PDN_M9_WIDTH`` and ``PDN_M9_PITCH`` of the flow settings for M9), and no
+later stage changes them.
 
 The drop analysis feeds every M9 strap where the level above crosses it, at
 y 27.151 and 77.151 um, so 50 um apart (``signoff/kiska_irc.sources.toml``).
@@ -300,72 +331,76 @@ The top must connect to the straps at least that densely.
 ==== =============== ========================================================================
 rail static drop     worst point
 ==== =============== ========================================================================
-VDD  1.71% (12.0 mV) ``u_store/u_covariance_sram3/u_macro`` at (372.392, 46.08) um
-VSS  1.66% (11.6 mV) ``u_store/u_covariance_sram0/sram_clkbuf_210640`` at (237.222, 88.02) um
+VDD  1.72% (12.0 mV) ``u_store/u_covariance_sram3/u_macro`` at (372.392, 46.08) um
+VSS  1.80% (12.6 mV) ``clkbuf_split_011275`` at (225.072, 90.18) um
 ==== =============== ========================================================================
 
 Static drop within the block at TT with the workload's activity, sign-off run
-``whole_rel11``. The limit is 3% per rail, and the top's own drop adds to it.
+``whole_rel15``. The limit is 3% per rail, and the top's own drop adds to it.
 
 Limits of the models
 ====================
 
 The SRAMs have a typical Liberty view only. Both corners use it with a 10%
-derate, so every figure that rests on an SRAM is an estimate. That covers the
-SRAM read paths, the hold buffers on their inputs and 39.98 mW of the power in
-sign-off run ``whole_rel11``. The kit has one extraction deck, so the SS and FF
-SPEF files carry the same parasitics.
+derate on its delays and on its setup and hold times, so every figure that
+rests on an SRAM is an estimate. That covers the SRAM read paths, the hold
+buffers on their inputs and 39.99 mW of the power in sign-off run
+``whole_rel15``. The kit has one extraction deck, so the SS and FF SPEF files
+carry the same parasitics.
 
 Register file
 =============
 
-The solver's register file (``u_solver.u_register_file``) holds 18,100 cells of
-2,057.2 um2, of which 44 clock gates take 11.5 um2. For each read port the
+The solver's register file (``u_solver.u_register_file``) holds 18,764 cells of
+2,128.9 um2, of which 44 clock gates take 11.5 um2. For each read port the
 table gives the worst setup slack at SS from the port's address register
 through the read mux to its consumer's register.
 
 ==== ======================= ==========
 port use                     slack (ps)
 ==== ======================= ==========
-0    lane 0 operand a        20.8
-1    lane 0 operand b        13.5
-2    lane 1 operand a        13.7
-3    lane 1 operand b        11.6
-4    reciprocal unit (pivot) 12.1
-5    drain                   14.4
-r0   lane 0 reciprocal       164.2
-r1   lane 1 reciprocal       208.5
+0    lane 0 operand a        16.4
+1    lane 0 operand b        17.0
+2    lane 1 operand a        12.8
+3    lane 1 operand b        0.1
+4    reciprocal unit (pivot) 17.0
+5    drain                   12.0
+r0   lane 0 reciprocal       39.8
+r1   lane 1 reciprocal       23.9
 ==== ======================= ==========
 
-Register-file report on run ``rel11``.
+Register-file report on run ``rel15``. Port 3's path is also the block's worst
+setup path at SS in sign-off run ``whole_rel15``.
 
 Open points
 ===========
 
-Sign-off run ``whole_rel11`` passes. The electrical check passes in functional and
-shift mode at SS, TT and FF, against limits of 320 ps of slew and 23.04 fF of
-load, and every port, the scan inputs included, meets a buffer before any
+Sign-off run ``whole_rel15`` passes. The electrical check passes in functional
+and shift mode at SS, TT and FF, against limits of 320 ps of slew and 23.04 fF
+of load, and every port, the scan inputs included, meets a buffer before any
 logic.
 
 ===== ====== =============== =============== =========
 mode  corner worst slew (ps) worst load (fF) pins over
 ===== ====== =============== =============== =========
-func  SS     283.8           11.89           0
-func  TT     247.5           12.56           0
-func  FF     250.2           13.53           0
-shift SS     283.8           11.89           0
-shift TT     247.5           12.56           0
-shift FF     250.2           13.53           0
+func  SS     308.0           15.90           0
+func  TT     287.3           15.94           0
+func  FF     280.1           16.01           0
+shift SS     308.0           15.90           0
+shift TT     287.3           15.94           0
+shift FF     280.1           16.01           0
 ===== ====== =============== =============== =========
 
-No point is open after sign-off run ``whole_rel11``. A few things lie outside what
-it covers. The kit has no antenna rules, so antennas were not checked. The DRC
-deck ran on 78 of the die's 390 windows, and the rules that the kit's stock
+No point is open after sign-off run ``whole_rel15``. A few things lie outside
+what it covers. The kit has no antenna rules, so antennas were not checked. The
+DRC deck ran on 78 of the die's 390 windows, and the rules that the kit's stock
 blocks also break were not judged. The kit has no LVS deck, so the GDS's metal
 and vias were traced to the cells' pins and no device was extracted. Sign-off
 does not prove the two hold false paths of the shift constraints on the
 crossing captures. The project's shift-exception check does, on the final
-netlist of run ``rel11``: each of the 49 captures is a scan flip-flop whose
-scan enable is ``scan_en`` through buffers, so in shift its D is never
-sampled. These exceptions do not reach the hand-off views, which hold the
-functional mode only.
+netlist of run ``rel15``: each of the 49 captures is a scan flip-flop whose
+scan enable is ``scan_en`` through buffers, so in shift its D is never sampled.
+In a capture cycle they rest on the tester pulsing ``clk`` and ``hclk`` in
+separate cycles, or on ATPG masking the captures (section Scan). These
+exceptions do not reach the hand-off views, which hold the functional mode
+only.

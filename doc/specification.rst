@@ -627,24 +627,28 @@ at FF, against 366.8 and 230.0 ps in release 1.0 (*Kiska-IRC integration
 notes*, section Clocks). The runs' record *Release 1.1: build and sign-off*
 gives the figures, and the targets that it misses.
 
-Two builds of release 1.2 from clean checkouts failed sign-off, so
-release 1.1 stands. Commit ``b3eed33`` (run ``rel12``) missed hold at SS on
-one path by 0.2 ps; commit ``d607006`` (run ``rel12c``), which mends that
-and moves scan flip-flops with setup to spare from LVT to RVT after the
-ECO, missed the slew limit at SS on 84 register-file mux inputs. The runs'
-records *Build of release 1.2: sign-off fails on one hold path, and its
-fix* and *Second build of release 1.2: sign-off fails on slew after the
-flop swap* give the figures and the fixes.
+Release 1.2 is commit ``05a601c``. It holds the port changes of
+``829164a`` and ``ac59f07``, the constraints that derate the SRAM checks and
+time ``scan_en`` switching, and a flop stage after the ECO that moves scan
+flip-flops with setup to spare from LVT to RVT. Its layout was built by run
+``rel15`` from a clean checkout with an empty build folder, moved between
+commits that leave every stage's inputs unchanged and resumed after the
+ECO, and judged by sign-off run ``whole_rel15`` and the release run
+``release_rel15``. Both ended with ``SIGNOFF PASS``. Release 1.2 changes the
+clock interface again: the ``clk`` insertion delay that the top matches is
+384.8 ps at SS and 248.4 ps at FF (*Kiska-IRC integration notes*, section
+Clocks). The runs' record *Build rel15: the lifetime's buffer marks, and a
+wire split on a pin* gives the figures.
 
-The port changes of ``829164a`` and ``ac59f07`` and the constraints that
-derate the SRAM checks and time ``scan_en`` switching are in no signed-off
-layout yet. Three builds of them from clean checkouts stopped. Commit
-``cc748ce`` (run ``rel13``) stopped in the ECO on a clock net name, and
-commit ``ef635a5`` (run ``rel14``) on the ECO's own judge after its first
-round and then, with the judge mended, in the second round's router on a
-pin without an access point. Commit ``e28c4b4`` (run ``rel15``) met setup
-after the ECO's third round by 0.1 ps, and the flop stage after it then
-missed by 0.1 ps. The runs' records *Build of the port mends: an ECO stop
-and the scan mode's scan_out*, *Build rel14: 14 threads, and an ECO judge
-that stopped too soon* and *Build rel15: the lifetime's buffer marks, and
-a wire split on a pin* give the figures.
+Four earlier builds toward release 1.2 did not sign off, nor did the first
+pass of run ``rel15``. Commit ``b3eed33``
+(run ``rel12``) missed hold at SS on one path by 0.2 ps, and commit
+``d607006`` (run ``rel12c``) missed the slew limit at SS on 84
+register-file mux inputs after the flop swap. Commit ``cc748ce`` (run
+``rel13``) stopped in the ECO on a clock net name, and commit ``ef635a5``
+(run ``rel14``) on the ECO's own judge after its first round. Run ``rel15``
+first stopped in the flop stage, which missed setup by 0.1 ps. The runs' records *Build of release 1.2: sign-off fails on one hold
+path, and its fix*, *Second build of release 1.2: sign-off fails on slew
+after the flop swap*, *Build of the port mends: an ECO stop and the scan
+mode's scan_out* and *Build rel14: 14 threads, and an ECO judge that
+stopped too soon* give the figures.

@@ -8,68 +8,73 @@ trace, normalizes it with one block exponent and inverts it by LDL^H for the
 rejection combiner. It is one flat ASAP7 block with six SRAM macros, clocked
 at 1.125 GHz at SS, with an AHB-Lite control port.
 
-<img src="doc/images/layout.png" alt="routed kiska_irc, release 1.1" width="640">
+<img src="doc/images/layout.png" alt="routed kiska_irc, release 1.2 (run rel15)" width="640">
 
-Release 1.1 is commit `962b0e3`, and it is signed off. Its build, run
-`rel11`, was a clean clone of that commit with an empty `build/`; `make
-signoff SIGNOFF_ARGS=--record` built every stage with 8 threads and its
-sign-off run `whole_rel11` ended `SIGNOFF PASS kiska_irc: 28 passed`.
-The release run on the same database, `signoff run signoff/kiska_irc.toml
---release`, ended `SIGNOFF PASS kiska_irc: 29 passed` (run
-`release_1_1`). The commit did not change during the build, and every own
-script of `make signoff` passed. `signoff/pending` is empty. The record
-*Release 1.1: build and sign-off* in `runs/` gives the figures; every figure
-below comes from `rel11` and its sign-off run unless the row says otherwise.
+Release 1.2 is commit `05a601c`, and it is signed off. Its build, run
+`rel15`, is a clean clone with an empty `build/` at 14 threads. It built
+commit `ac59f07` through detailed routing, moved to `e28c4b4` for the ECO,
+and was resumed at `05a601c` after the ECO, once the flop stage had been
+mended. The RTL, constraints and stage scripts of every stage up to the ECO
+are the same in the three commits, and each stage's stamp (a hash of its
+inputs) stayed unchanged across both moves, so the result is the one that a
+clean build of `05a601c` makes. Sign-off run `whole_rel15` ended `SIGNOFF
+PASS kiska_irc: 28 passed`, and the release run on the same database,
+`signoff run signoff/kiska_irc.toml --release` (run `release_rel15`),
+ended `SIGNOFF PASS kiska_irc: 29 passed`. Every own script of `make signoff` passed, and
+`signoff/pending` is empty. The record *Build rel15: the lifetime's buffer
+marks, and a wire split on a pin* in `runs/` gives the figures, and every
+figure below comes from `rel15` and `whole_rel15` unless the row says
+otherwise. Commits after `05a601c` change only documents and records.
 
-Release 1.0 is commit `655f083` (run `runG`, sign-off run `whole_g`, release
-run `release_1_0`). It stays buildable: a clone of `655f083` with an empty
-`build/` runs `make signoff` as that commit's README says. Run `r10` rebuilt
-it through global routing in this way and gave `runG`'s figures (82,558
-cells and 8,317 hold buffers after the tree, 83,501 cells after global
-routing). Release 1.1 is built the same way from `962b0e3`.
+Against release 1.1 (commit `962b0e3`), release 1.2 holds:
 
-Commits after `962b0e3` are not released, and no layout of the main line
-is signed off. Against release 1.1 the main line holds:
-
-- four RTL changes at the ports (`829164a`, `ac59f07`): a symbol-0 group
-  that waited in its buffer through the end of the symbol-0 lifetime is no
-  longer stored when its job is taken, whatever arrives in between,
-  `res_tready` and `inv_tvalid` are low from the second edge of a core
-  reset, and `STATUS` no longer reads 0 for one read at the end of a core
-  reset. Bench run `port_rules` fails on each of them in release 1.1's RTL;
+- four RTL changes at the ports (`829164a`, `ac59f07`). A symbol-0 group
+  that waited through the end of the symbol-0 lifetime is no longer stored
+  when its job is taken, whatever arrives in between. `res_tready` and
+  `inv_tvalid` are low from the second edge of a core reset, and `STATUS`
+  no longer reads 0 for one read at the end of a core reset. Bench run
+  `port_rules` fails on each of them in release 1.1's RTL;
 - constraints that derate the SRAMs' setup and hold checks by 10% and time
   `scan_en` switching 2.0 ns into the tester's cycle in the scan mode
   (`f75f388`), and a flow view that gives the path from `scan_en` through a
   chain's `scan_out` gate its 940 ps (`3552533`);
-- the flow of the release 1.2 builds with the flop stage's slew fix
-  (`328c4e2`), the ECO's clock split through the pin (`141fae2`), the ECO
-  judge's setup rule (`768471c`), 14 threads (`ef635a5`), the ECO's routing
-  of nets split on a pin at a router worker border (`03ae60f`) and its 25 ps
-  setup margin (`2661770`).
+- the register-tree balance on the global routes, the ECO's judge of each
+  round in each view, one view a session (`3f19309`), with its setup rule
+  (`768471c`), its clock split through the pin (`141fae2`), its routing of
+  nets split on a pin at a router worker border (`03ae60f`) and its 25 ps
+  setup margin (`2661770`), and 14 threads (`ef635a5`);
+- the flop stage after the ECO, which swaps 7,455 of the 7,788 LVT scan
+  flops to RVT of the same footprint, with its slew fix (`328c4e2`) and its
+  setup guard (`05a601c`).
 
-Builds of it from clean clones have not signed off. Release 1.2's builds
-`rel12` (`b3eed33`) and `rel12c` (`d607006`) failed sign-off on one hold
-path and on slew, and the main line holds both fixes (section *Release 1.2
-builds: not signed off*). Build `rel13` (`cc748ce`) stopped in the ECO on a
-bracketed clock net name. Build `rel14` (`ef635a5`) routed with 0
-violations and stopped after the ECO's first round, whose judge failed a
-setup miss of 4.4 ps at SS that the next round was there to repair; with
-that rule mended, development run `eco14` stopped in the second round's
-router (`DRT-1231`, no access point for one flop's `SE` pin). The first
-round had left that pin's net split on the pin at a border of the router's
-whole-die pass, and `03ae60f` routes such nets again. Build `rel15`
-(`ac59f07` through routing, then `e28c4b4`) routed with 0 violations, and
-its ECO routed past that stop in every round and met setup only in the
-third (+0.1 ps at SS, after -3.1 and -9.7 ps), because each round's router
-changes the wires of far more nets than it was given (2,739 for 314 in
-round 1, 1,180 for 49 in round 2, clock nets among them). The flop stage
-then took setup to -0.1 ps: a swapped flop loads the net that drives its
-`D` or `SI` pin, and the stage's 10 ps floor looks only at the flop's own
-paths. The build stopped there, with no final, hand-off or sign-off
-result. Records
-*Build of the port mends: an ECO stop and the scan mode's scan_out*,
-*Build rel14: 14 threads, and an ECO judge that stopped too soon* and
-*Build rel15: the lifetime's buffer marks, and a wire split on a pin*.
+**Interface change.** Release 1.2 moves the `clk` register mean to 384.8 ps
+at SS, 297.0 ps at TT and 248.4 ps at FF, 11.5, 11.1 and 11.2 ps later than
+release 1.1's (18.0 and 18.4 ps later than release 1.0's at SS and FF). The
+`hclk` mean is 83.2, 60.3 and 48.0 ps. The north and south signal pins moved
+by up to 0.192 um along their edges, because the floorplan spreads them
+over regions sized from the synthesized cell area. *Kiska-IRC integration
+notes* gives the new figures, and the hand-off views carry them.
+
+Release 1.1 is commit `962b0e3` (run `rel11`, sign-off run `whole_rel11`,
+release run `release_1_1`, both `SIGNOFF PASS`), and release 1.0 is commit
+`655f083` (run `runG`, sign-off run `whole_g`, release run `release_1_0`).
+Each stays buildable from a clean clone with an empty `build/`, as its
+commit's README says. Run `r10` rebuilt release 1.0 through global routing
+in this way and gave `runG`'s figures.
+
+Earlier builds toward release 1.2 did not sign off. Builds `rel12`
+(`b3eed33`) and `rel12c` (`d607006`) failed sign-off on one hold path and on
+slew (section *Release 1.2 builds before rel15*). Build `rel13` (`cc748ce`)
+stopped in the ECO on a bracketed clock net name. Build `rel14`
+(`ef635a5`) stopped after the ECO's first round on its own judge, and
+development run `eco14` then in the second round's router (`DRT-1231`), on
+a net that the first round had left split on a pin at a border of the
+router's whole-die pass. Build `rel15` first stopped in the flop stage,
+whose floor looked only at each swapped flop's own paths, at -0.1 ps; the
+guard of `05a601c` mends that. Records *Build of the port mends: an ECO stop
+and the scan mode's scan_out*, *Build rel14: 14 threads, and an ECO judge
+that stopped too soon* and *Build rel15: the lifetime's buffer marks, and a
+wire split on a pin*.
 
 The register-tree balance judged on fresh global routes (`GRT_BALANCE_FRESH`)
 and, off by default too, three power levers, a larger tap for the SRAMs that
@@ -169,7 +174,7 @@ The records *Clock schedule and hold recovery: development runs*, *Run
 runH: the first build of the 1.1 schedule* and *Clock spread on the routes:
 its causes, and two fixes* in `runs/` give the runs.
 
-## Release 1.2 builds: not signed off
+## Release 1.2 builds before rel15
 
 **Run `rel12`** built commit `b3eed33` from a clean clone with an empty
 `build/`, with 8 threads, as release 1.1 was built. It differs from release
@@ -207,20 +212,31 @@ kiska_irc: 29 passed` with the workload at 66.52 mW; it is a development
 run, not a release. Record: *Second build
 of release 1.2: sign-off fails on slew after the flop swap*.
 
-| figure | target | release 1.0 | release 1.1 | build `rel12` | build `rel12c` | |
-|---|---|---|---|---|---|---|
-| hold buffers at SRAM inputs, after the tree | at most 150 | 703 (`r10`) | 169 | 169 | 169 | missed |
-| hold buffers, all stages | at most 3,000 | 9,097 | 1,578 | 1,374 | 1,375 | met |
-| cells, routed | at most 78,000 | 83,517 | 76,068 | 75,857 | 75,858 | met |
-| `clk` spread at SS and FF | at most 60 and 50 ps | 78.8 and 69.3 ps | 93.4 and 78.4 ps | 53.9 and 43.9 ps | 53.9 and 43.1 ps | met |
-| `clk` mean at SS and FF | within 5 ps of 366.8 and 230.0 ps | 366.8 and 230.0 ps | 373.3 and 237.2 ps | 367.5 and 230.1 ps | 366.5 and 229.3 ps | met |
-| power on the workload at TT | below 66.59 mW | 66.59 mW | 66.72 mW | 66.87 mW | 66.52 mW | met in `rel12c` |
-| setup at SS, hold at FF (func) | slack >= 0 | +11.1, +9.3 ps | +10.1, +7.0 ps | +6.5, +3.9 ps | +5.8, +12.6 ps | met |
-| hold at SS (func and shift) | slack >= 0 | +16.8 ps | +8.9 ps | -0.2 ps | +31.1 ps | met in `rel12c` |
-| slew at SS | at most 320 ps | met | met | met | 84 pins over, 349.5 ps | missed in `rel12c` |
-| detailed routing | reported | 3,191 s, 30 GB | 2,788 s, 29.7 GB | 3,156 s, 29.2 GB | 2,923 s, 28.8 GB | |
-| ECO | reported | 4,651 s, 32 GB, 3 rounds | 5,273 s, 31.8 GB, 3 rounds | 2,125 s, 31.9 GB, 1 repair round (31 nets) | 3,663 s, 31.8 GB, 2 repair rounds (31 and 2 nets) | |
-| sign-off | SIGNOFF PASS in both runs | PASS, PASS | PASS, PASS | FAIL, FAIL | FAIL, FAIL | missed |
+| figure | target | release 1.0 | release 1.1 | build `rel12` | build `rel12c` | release 1.2 (`rel15`) |  |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| hold buffers at SRAM inputs, after the tree | at most 150 | 703 (`r10`) | 169 | 169 | 169 | 225 | missed |
+| hold buffers, all stages | at most 3,000 | 9,097 | 1,578 | 1,374 | 1,375 | 1,965 | met |
+| cells, routed | at most 78,000 | 83,517 | 76,068 | 75,857 | 75,858 | 77,378 | met |
+| `clk` spread at SS and FF | at most 60 and 50 ps | 78.8 and 69.3 ps | 93.4 and 78.4 ps | 53.9 and 43.9 ps | 53.9 and 43.1 ps | 90.2 and 91.9 ps | missed |
+| `clk` mean at SS and FF | within 5 ps of 366.8 and 230.0 ps | 366.8 and 230.0 ps | 373.3 and 237.2 ps | 367.5 and 230.1 ps | 366.5 and 229.3 ps | 384.8 and 248.4 ps | missed: interface change |
+| power on the workload at TT | below 66.59 mW | 66.59 mW | 66.72 mW | 66.87 mW | 66.52 mW | 66.81 mW | missed |
+| setup at SS, hold at FF (func) | slack >= 0 | +11.1, +9.3 ps | +10.1, +7.0 ps | +6.5, +3.9 ps | +5.8, +12.6 ps | +0.06, +9.1 ps | met |
+| hold at SS (func and shift) | slack >= 0 | +16.8 ps | +8.9 ps | -0.2 ps | +31.1 ps | +40.2 ps | met |
+| slew at SS | at most 320 ps | met | met | met | 84 pins over, 349.5 ps | 308.0 ps, 0 pins over | met |
+| detailed routing | reported | 3,191 s, 30 GB | 2,788 s, 29.7 GB | 3,156 s, 29.2 GB | 2,923 s, 28.8 GB | 5,862 s, 32.1 GB |  |
+| ECO | reported | 4,651 s, 32 GB, 3 rounds | 5,273 s, 31.8 GB, 3 rounds | 2,125 s, 31.9 GB, 1 repair round (31 nets) | 3,663 s, 31.8 GB, 2 repair rounds (31 and 2 nets) | 8,833 s, 35.5 GB, 3 repair rounds (314, 49 and 41 nets) |  |
+| sign-off | SIGNOFF PASS in both runs | PASS, PASS | PASS, PASS | FAIL, FAIL | FAIL, FAIL | PASS, PASS | met |
+
+Release 1.2 misses four of these targets. The `clk` spread (90.2 and 91.9
+ps) is as wide as release 1.1's: the tree stage left 68.4 ps at SS on its
+estimate and the balance on the global routes 68.2 ps, against 46.7 ps in
+run `dev_pd`, and why this build's balance ended higher has not been
+examined. The mean moved with it, so the clock interface changes (above).
+The SRAM-input hold buffers (225) serve checks that now carry the 10%
+derate, 55 ps of hold in place of 50. The workload's 66.81 mW is 0.22 mW
+over release 1.0's, although the flop stage moved 7,455 flops to RVT: the
+clock tree draws 7.50 mW (release 1.1: 7.16 mW). Setup at SS is met by
+0.06 ps, on a path through read port 3 of the register file.
 
 The `clk` figures are the clock report's on the final extraction (mean
 also sign-off's clock arrival). In `rel12c` the stages' count took
@@ -264,54 +280,53 @@ flops: LVT to RVT after the ECO*):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 36/L cycles per vector, 18 at L = 2 | 18 (lane cycles per vector 36) | bench `test=workload` in `whole_rel11` |
+| throughput | 36/L cycles per vector, 18 at L = 2 | 18 (lane cycles per vector 36) | bench `test=workload` in `whole_rel15` |
 | solve, shrink to last beat | at most 1,000 cycles per group | 414 (`group_cycles_max`, group 0 included) | same |
-| bit-exact against the model | every beat | all 11 bench runs pass; gate-level runs 22 of 22 on the synthesized and the final netlist | `whole_rel11` |
-| coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 100% and 100%; 30 of 30, 19 of 20 | `whole_rel11` |
-| lanes L | 2 or 3, nearest 50,000 placed cells | L = 2: 75,753 cells synthesized, 73,442 placed, 76,068 routed; L = 3: 97,725 synthesized | `rel11`, `trial_l3` (68be7fb) |
-| placed setup at SS | WNS no worse than -45 ps | +20.1 ps, TNS 0 (ideal clocks, func view; +20.1 ps with `scan_en` switching) | `rel11` placement |
-| setup, func | slack >= 0 | SS +10.1 ps, TT +182.1 ps, FF +241.8 ps; TNS 0 | `whole_rel11` |
-| hold, func | slack >= 0 | SS +8.9 ps, TT +12.4 ps, FF +7.0 ps | `whole_rel11` |
-| setup and hold, shift | slack >= 0 | setup SS +2,341.8 ps, TT +2,373.6 ps, FF +2,390.8 ps; hold SS +8.9 ps, TT +12.4 ps, FF +7.0 ps | `whole_rel11` |
-| electrical | no slew, capacitance or port-buffer miss | 0 pins over in func and shift at SS, TT and FF; 0 ports without a buffer | `whole_rel11` |
-| clocks | clock-pin slew at most 60 ps at TT | 43.3 ps worst (0 of 7,787 pins over); `clk` at SS 345.4 to 438.8 ps (93.4 ps of spread), port skew 26.2 ps at SS in func | `whole_rel11`, clock report of `rel11` |
-| SLVT share | at most 25% of cells | 0% synthesized and placed, 0.4% routed (RVT 66.1%, LVT 33.5%) | `rel11` |
-| utilization | 50% at the start | 50.5% placed, 51.4% routed (cells, taps and macros) | `rel11` |
-| outline | die at most 38,349 um2 | core 380.592 x 95.310 um, die 384.912 x 99.630 um (38,349 um2) | `whole_rel11` |
-| scan | 16 chains within one flop | 16 chains of 486 to 487 flops, one lockup latch, re-ordered by clock leaf; the shift test passes through all 16 on the routed database | `rel11` |
-| power | reported | 66.72 mW on the workload at TT (SRAMs 39.98 mW, clock 7.16 mW, leakage 0.83 mW) | `whole_rel11` |
-| static IR drop | at most 3% per rail | VDD 1.71% (12.0 mV), VSS 1.66% (11.6 mV), fed at the M9 straps every 50 um | `whole_rel11` |
-| routing | M1 to M7, no violation | 0 router violations, 0 antenna violations, 640,641 um of wire | `rel11`, `whole_rel11` |
-| DRC | no marker beyond a stock block's | 0 markers of the judged rules in 78 of 390 windows (37,541 markers in 16 rules that stock blocks break too) | `whole_rel11` |
-| LVS | clean | pass (7 of 7 items) | `whole_rel11` |
-| register file | reported | 2,057.2 um2 (18,100 cells, 44 clock gates); read slack at SS +11.6 to +20.8 ps on the six read ports | register-file report of `rel11` |
+| bit-exact against the model | every beat | all 12 bench runs pass; gate-level runs 24 of 24 on the synthesized and the final netlist | `whole_rel15` |
+| coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 100% and 100%; 30 of 30, 19 of 20 | `whole_rel15` |
+| lanes L | 2 or 3, nearest 50,000 placed cells | L = 2: 75,973 cells synthesized, 74,027 placed, 77,378 routed; L = 3: 97,725 synthesized | `rel15`, `trial_l3` (68be7fb) |
+| placed setup at SS | WNS no worse than -45 ps | +20.0 ps, TNS 0 (ideal clocks, func view; +20.0 ps with `scan_en` switching) | `rel15` placement |
+| setup, func | slack >= 0 | SS +0.06 ps, TT +165.1 ps, FF +236.8 ps; TNS 0 | `whole_rel15` |
+| hold, func | slack >= 0 | SS +40.2 ps, TT +23.4 ps, FF +9.1 ps | `whole_rel15` |
+| setup and hold, scan mode (`scan_en` switching) | slack >= 0 | setup SS +152.6 ps, TT +338.4 ps, FF +448.4 ps; hold SS +40.2 ps, TT +23.4 ps, FF +9.1 ps | `whole_rel15` |
+| SRAM checks | 55 ps of setup and hold (10% derate) | met within the setup and hold figures above | `whole_rel15` |
+| electrical | no slew, capacitance or port-buffer miss | 0 pins over in func and shift at SS, TT and FF (slew 308.0 ps at worst, limit 320); 0 ports without a buffer | `whole_rel15` |
+| clocks | clock-pin slew at most 60 ps at TT | 45.9 ps worst (0 of 7,789 pins over); `clk` at SS 357.2 to 447.3 ps (90.2 ps of spread), port skew 27.4 ps at SS in func | `whole_rel15`, clock report of `rel15` |
+| SLVT share | at most 25% of cells | 0% synthesized and placed, 1.0% routed (RVT 78.6%, LVT 20.4%) | `rel15` |
+| utilization | 50% at the start | 50.6% placed, 51.8% routed (cells, taps and macros) | `rel15`, `whole_rel15` |
+| outline | die at most 38,349 um2 | core 380.592 x 95.310 um, die 384.912 x 99.630 um (38,349 um2) | `whole_rel15` |
+| scan | 16 chains within one flop | 16 chains of 486 to 487 flops, one lockup latch, re-ordered by clock leaf; the shift test passes through all 16 on the routed database | `rel15` |
+| power | reported | 66.81 mW on the workload at TT (SRAMs 39.99 mW, clock 7.50 mW, leakage 0.82 mW) | `whole_rel15` |
+| static IR drop | at most 3% per rail | VDD 1.72% (12.0 mV), VSS 1.80% (12.6 mV), fed at the M9 straps every 50 um | `whole_rel15` |
+| routing | M1 to M7, no violation | 0 router violations, 661,531 um of wire (the kit has no antenna rules) | `rel15`, `whole_rel15` |
+| DRC | no marker beyond a stock block's | 0 markers of the judged rules in 78 of 390 windows (39,120 markers in 16 rules that stock blocks break too) | `whole_rel15` |
+| LVS | clean | pass (7 of 7 items) | `whole_rel15` |
+| register file | reported | 2,128.9 um2 (18,764 cells, 44 clock gates); read slack at SS +0.1 to +17.0 ps on the six read ports | register-file report of `rel15` |
 
 ## Open items and limits
 
-Release 1.1 has three faults at its ports against *Kiska-IRC interface*
-and the specification (findings P1 to P3 of *Kiska-IRC design review*): a
-stale symbol-0 group can merge with a much later symbol 1, `res_tready` and
-`inv_tvalid` stay high for four edges after `rst_n` falls, and `STATUS` can
-read 0 for one read at the end of a core reset. Its sign-off checked the SRAM
-inputs against the typical view's 50 ps without the derate, and timed
-`scan_en` switching in no view (C1, C2). The main line mends all five, in
-no signed-off layout yet. Release 1.1 also misses four of its own targets
-(`clk` spread and mean, SRAM-input hold buffers, power), listed with what
-was tried in the release 1.1 section above. What the figures rest on:
+Nothing is open in sign-off: `signoff/pending` is empty, and release 1.2
+passed both runs. Release 1.1's port faults and its two checks weaker than
+the documents (findings P1 to P4, C1 and C2 of *Kiska-IRC design
+review*) are mended in release 1.2. Release 1.2 misses four of its own
+targets (`clk` spread and mean, SRAM-input hold buffers, power), as the
+section *Release 1.2 builds before rel15* lists. What the figures rest on:
 
 - The SRAMs have a typical timing view only, used at every corner with a
-  10% derate (on their delays in release 1.1, and on their setup and hold
-  checks as well on the main line), so their paths and their 39.98 mW are
-  estimates. The kit has one extraction deck, so SS and FF share
-  parasitics.
+  10% derate on their delays and on their setup and hold checks, so their
+  paths and their 39.99 mW are estimates. The kit has one extraction deck,
+  so SS and FF share parasitics.
+- Setup at SS is met by 0.06 ps. The ECO met it in its third round, and
+  each round's router changes the wires of far more nets than it is given,
+  clock nets among them, so the rounds do not converge quickly. Holding the
+  untouched nets' wires for the router, as special nets in a session of
+  their own, has not been tried.
 - The DRC deck ran on 78 of the die's 390 windows, the windows that sign-off
   draws; the others were not run.
 - One control mutant survives: the covariance store's read capture on
   write cycles (`kiska_covariance_store.sv`, line 145). *Kiska-IRC design
   review*, section Status of the covering tests and runs, gives the argument
   that no port sequence of the RTL can observe it, and its gaps.
-- The `clk` tree of release 1.1 spreads 93.4 ps at SS, mostly inside the
-  store and the lanes. Setup does not rely on it.
 
 ## Hand-off views
 
@@ -324,14 +339,14 @@ describes them for the top level.
 
 | file | content | size (MB) |
 |---|---|---|
-| `kiska_irc.gds` | layout with the standard cells' own layouts | 157.6 |
+| `kiska_irc.gds` | layout with the standard cells' own layouts | 160.7 |
 | `kiska_irc.lef` | abstract: outline, pins, M9 supply pins, obstruction | 0.07 |
-| `kiska_irc.v` | netlist, without fill and tap cells | 17.4 |
+| `kiska_irc.v` | netlist, without fill and tap cells | 17.6 |
 | `kiska_irc_slow.lib`, `kiska_irc_fast.lib` | timing models at SS and FF, one corner a session | 0.33 each |
-| `kiska_irc_slow.spef`, `kiska_irc_fast.spef` | parasitics for SS and FF | 148.1 each |
+| `kiska_irc_slow.spef`, `kiska_irc_fast.spef` | parasitics for SS and FF | 152.1 each |
 | `kiska_irc_slow.sdc`, `kiska_irc_fast.sdc` | functional constraints with numeric budgets for SS and FF | 0.14 each |
 
-Sizes from the hand-off of run `rel11`. The commands:
+Sizes from the hand-off of run `rel15`. The commands:
 
     make handoff          # views and their checks (after the stages it needs)
     make signoff          # every stage, the views, sign-off and the project's scripts
@@ -364,7 +379,7 @@ It runs the model's tests, then `signoff run signoff/kiska_irc.toml --only
 lock,design,bench,coverage,mutants` beside the flow through placement (`make
 place`), and after both the early sign-off run on the placed database and the
 floorplan and scan checks (`flow/check_floorplan.py`, `flow/check_scan.py`).
-CI took 1,977 s on commit `5dd532e` (8 threads). The flow through placement
+CI took 2,223 s on commit `268adc8` (14 threads). The flow through placement
 takes most of that (global placement alone 1,522 s with 8 threads on a 2.0 GHz
 host, in build `rel13`), and the function sign-off runs beside it, so CI
 can't come down to 20 minutes without leaving out the placed database that
@@ -400,7 +415,9 @@ Within the flow:
 - the stage `flops` after the ECO swaps the LVT scan flops with setup to
   spare to RVT of the same footprint, one view a session (`flow/flops.tcl`,
   `FLOPS_ENABLE`), swaps back each whose output net then has a pin over
-  288 ps of slew at SS, and fails on any slew or capacitance miss.
+  288 ps of slew at SS, then swaps back the swapped flops on the nets of
+  any path at SS under 2 ps (or under the setup before the swap, if lower),
+  and fails on any setup, hold, slew or capacitance miss.
 
 `make model` also runs the tests of the hold-buffer count (`tests/flow`) and
 of the clock report's SRAM rows (`tests/clock`).
