@@ -13,8 +13,9 @@ configuration, the bench and the documents against ``ac59f07``, and ran::
 
 Every stage through routing keeps its stamp across the move (the stamps hash
 the RTL, the stage scripts, ``flow/common.tcl`` and the stage's settings,
-none of which changed), so the result is the one that a clean build of
-``e28c4b4`` makes at 14 threads.
+none of which changed), so a clean build of ``e28c4b4`` at 14 threads runs
+those stages on the same inputs. No uninterrupted build of it, or of
+``05a601c``, has been run.
 
 The build routed with 0 violations. Its ECO met setup only in its third
 round, at +0.1 ps at SS (func at SS: -13.9 ps routed, -3.1 ps after round 1,

@@ -16,12 +16,13 @@ commit `ac59f07` through detailed routing, moved to `e28c4b4` for the ECO,
 and was resumed at `05a601c` after the ECO, once the flop stage had been
 mended. The RTL, constraints and stage scripts of every stage up to the ECO
 are the same in the three commits, and each stage's stamp (a hash of its
-inputs) stayed unchanged across both moves, so the result is the one that a
-clean build of `05a601c` makes. Sign-off run `whole_rel15` ended `SIGNOFF
+inputs) stayed unchanged across both moves, so a clean build of `05a601c`
+at 14 threads runs every stage on the same inputs. No such uninterrupted
+build has been run. Sign-off run `whole_rel15` ended `SIGNOFF
 PASS kiska_irc: 28 passed`, and the release run on the same database,
 `signoff run signoff/kiska_irc.toml --release` (run `release_rel15`),
-ended `SIGNOFF PASS kiska_irc: 29 passed`. Every own script of `make signoff` passed, and
-`signoff/pending` is empty. The record *Build rel15: the lifetime's buffer
+ended `SIGNOFF PASS kiska_irc: 29 passed`. Every own script of `make
+signoff` passed, and `signoff/pending` is empty. The record *Build rel15: the lifetime's buffer
 marks, and a wire split on a pin* in `runs/` gives the figures, and every
 figure below comes from `rel15` and `whole_rel15` unless the row says
 otherwise. Commits after `05a601c` change only documents and records.
