@@ -228,10 +228,11 @@ The ``clk`` register mean is 384.8 ps at SS and 248.4 ps at FF, 11.5 and
 1.1: 93.4 and 78.4 ps; ``rel12c``: 53.9 and 43.1 ps). The tree stage had
 left 68.4 ps of spread at SS on its estimate and the balance on the global
 routes 68.2 ps, against 46.7 ps in run ``dev_pd`` and 38.5 ps in ``rel14``,
-whose netlist differs by the scheduler's two buffer marks. On the final
-extraction the latest registers are in the store (up to 447.3 ps at SS) and
-in lane 0 (443.6 ps), and the earliest are the register file's gated
-entries (357.2 ps), from the project's clock report. Why this build's
+whose stages before the ECO differ only by the RTL of ``ac59f07`` (the
+buffer marks). On the final extraction the latest registers are in the
+store (up to 447.3 ps at SS) and in lane 0 (443.6 ps), and the earliest are
+the register file's gated entries (357.2 ps), from the project's clock
+report. Why this build's
 balance ended higher has not been examined.
 
 Other changes against rel14
